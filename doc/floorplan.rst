@@ -12,27 +12,33 @@ Outline
 -------
 
 The core holds the synthesized cells, with scan flops in place, and the macros at 46% utilization, in a
-rectangle 1.4 times as wide as it is tall. For the first synthesis of the full RTL:
+rectangle 1.4 times as wide as it is tall. The outline below is the one of the frozen RTL (80,655 cells
+from synthesis), as ``flow/floorplan.tcl`` computes it and its log prints it:
 
 .. list-table::
    :widths: 60 40
 
    * - cell area after scan replacement
-     - 846,783 um2
+     - 705,901 um2
    * - macro area, 6 x 479.78 x 397.5 plus 2 x 683.1 x 416.54
      - 1,713,352 um2
    * - core area, (cells + macros) / 0.46
-     - 5,565,142 um2
-   * - core height, sqrt(area / 1.4), rounded to 2.72 um rows
-     - 1,993.76 um
-   * - core width, 1.4 x height, rounded to 0.46 um sites
-     - 2,791.28 um
-   * - die, with about 12 um of margin for the pins
-     - 2,816.12 x 2,020.96 um
+     - 5,259,246 um2
+   * - core height, sqrt(area / 1.4) = 1,938.20 um, rounded to 713 rows of 2.72 um
+     - 1,939.36 um
+   * - core width, 1.4 x height, rounded to 5,902 sites of 0.46 um
+     - 2,714.92 um
+   * - core, as drawn (aspect 1.3999)
+     - 5,265,207 um2
+   * - margin for the pins, 12 um rounded up to whole sites and rows
+     - 12.42 um each side, 13.60 um top and bottom
+   * - die
+     - 2,739.76 x 1,966.56 um
 
-The core is larger than the plan's 2.60 by 1.85 mm because the synthesized cells take 0.85 mm2 against
-the 0.5 mm2 planned. The flow recomputes the outline from each new netlist, so the figures above move
-with the RTL. The macro positions are given relative to the outline and need no change.
+The core is larger than the plan's 2.60 by 1.85 mm because the synthesized cells take 0.71 mm2 against
+the 0.5 mm2 planned. The first synthesis of the full RTL, before the back end was shared and pipelined,
+gave 846,783 um2 of cells and a 2,791.28 x 1,993.76 um core. The flow recomputes the outline from each
+new netlist, and the macro positions are given relative to the outline, so they need no change.
 
 Macros
 ------

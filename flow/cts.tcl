@@ -1,6 +1,10 @@
-# Clock trees, the configuration root delay, and timing repair against the built tree
+# Clock trees, the configuration root delay, and setup repair against the built tree
+# The tree is built with the slow views alone: with a second corner loaded the tree builder finds no
+# layout for its dummy loads (CTS-0118). Hold is repaired at the fast corner in flow/cts_hold.tcl.
 set checkpoint 6_detail_place
 source flow/open.tcl
+source flow/late_settings.tcl
+source flow/clock_report.tcl
 source flow/checks.tcl
 set block [ord::get_db_block]
 
@@ -81,13 +85,14 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $
 # Trunk driver beside the datapath gate
 # The tree builder puts its root buffer at the middle of the sinks, so without a driver here the gate
 # itself drives the whole trunk up the row B gap (1.1 ns and a 1.1 ns slew at ss). It skips a net
-# that already has a clock buffer, so the driver goes in after the tree.
+# that already has a clock buffer, so the driver goes in after the tree. Buffer and net names must
+# differ, since a netlist reader refuses a cell named like a wire.
 set gated_gate [[$gated_net getFirstOutput] getInst]
 lassign [$gated_gate getLocation] gate_x gate_y
 set dbu [$block getDefUnits]
 insert_buffer -net [$gated_net getName] -buffer_cell $cts_root_buffer \
   -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y + $row_height) / $dbu}]] \
-  -buffer_name clk_dp_trunk -net_name clk_dp_trunk
+  -buffer_name clk_dp_trunk_buffer -net_name clk_dp_trunk
 
 # Macro clock pins onto the leaf of the nearest flop on clk_dp
 set flops {}
@@ -119,28 +124,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
 
-# Insertion delay and spread of every clock's sinks, macro clock pins included, as the mean of the
-# early and late arrival at each pin
-proc report_clock_spread {} {
-  set spread {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    set times {}
-    dict for {pin corners} $pins {
-      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
-    }
-    set times [lsort -real $times]
-    set low [lindex $times 0]
-    set high [lindex $times end]
-    puts [format "Clock %-8s sinks %5d  latency %6.3f to %6.3f ns  mean %6.3f ns  skew %6.3f ns" \
-      $clock [llength $times] $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
-    dict set spread $clock [list $low $high]
-  }
-  if {[dict exists $spread core_clk] && [dict exists $spread cfg_clk]} {
-    lassign [dict get $spread core_clk] core_low core_high
-    lassign [dict get $spread cfg_clk] cfg_low cfg_high
-    puts [format "Clock core_clk with cfg_clk: skew %6.3f ns" [expr {max($core_high, $cfg_high) - min($core_low, $cfg_low)}]]
-  }
-}
 report_clock_spread
 
 # Root delays
@@ -164,7 +147,7 @@ proc delay_root {net pins target location name} {
     set mean [mean_arrival $pins]
     if {$target - $mean <= $step / 2} break
     insert_buffer -net $net -buffer_cell $root_delay_cell -location $location \
-      -buffer_name ${name}_delay_$count -net_name ${name}_delay_$count
+      -buffer_name ${name}_delay_buffer_$count -net_name ${name}_delay_$count
     estimate_parasitics -placement
     set step [expr {[mean_arrival $pins] - $mean}]
   }
@@ -193,20 +176,11 @@ report_clock_spread
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes $repair_passes_worst
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-puts "Hold repair: [expr {[llength [$block getInsts]] - $cells_before_hold}] buffers"
 
 detailed_placement
 check_legal
 global_connect
-
 check_supplies
 check_constraints
-
 source flow/report.tcl
-report_clock_spread
-report_clock_latency
-report_worst_slack -min -digits 3
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
-write_db $out/7_cts.odb
+write_db $out/7_cts_tree.odb

@@ -36,12 +36,13 @@ $(eval $(call stamp_rule,5_global_place,flow/global_place.tcl flow/stitch.tcl $(
 $(eval $(call stamp_rule,6_detail_place,flow/detail_place.tcl $(OPENROAD_COMMON)))
 
 # Each stage logs to build/flow/logs and ends with its run time.
+# The third argument names the stage's output when it is not the rule's target.
 define run_stage
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
-	rm -f $@
+	rm -f $(or $(3),$@)
 	start=$$(date +%s); $(1) 2>&1 | tee $(FLOW_OUT)/logs/$(2).log; \
 	echo "Stage $(2): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_OUT)/logs/$(2).log
-	@test -s $@
+	@test -s $(or $(3),$@)
 endef
 
 .PHONY: synth scan floorplan place ci-flow check-floorplan
@@ -91,16 +92,48 @@ check-floorplan: $(FLOW_OUT)/5_global_place.odb
 	grep -q "does not reach scan_out" $(FLOW_OUT)/logs/check_bad_floorplan.log
 
 # Clock tree and global route, on the placed database
-$(eval $(call stamp_rule,7_cts,flow/cts.tcl $(OPENROAD_COMMON)))
-$(eval $(call stamp_rule,8_global_route,flow/global_route.tcl $(OPENROAD_COMMON)))
+OPENROAD_LATE := $(OPENROAD_COMMON) flow/open_corners.tcl flow/late_settings.tcl
+$(eval $(call stamp_rule,7_cts,flow/cts.tcl flow/cts_hold.tcl flow/clock_report.tcl $(OPENROAD_LATE)))
+$(eval $(call stamp_rule,8_global_route,flow/global_route.tcl $(OPENROAD_LATE)))
+$(eval $(call stamp_rule,9_detail_route,flow/detail_route.tcl $(OPENROAD_LATE)))
+$(eval $(call stamp_rule,10_final,flow/final.tcl $(OPENROAD_LATE)))
+$(eval $(call stamp_rule,11_gds,flow/flow.mk))
 
-.PHONY: cts route-global
+.PHONY: cts route-global route final gds
 
 cts: $(FLOW_OUT)/7_cts.odb
 route-global: $(FLOW_OUT)/8_global_route.odb
+route: $(FLOW_OUT)/9_detail_route.odb
+final: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/7_cts.odb: $(STAMPS)/7_cts.sha $(FLOW_OUT)/6_detail_place.odb
-	$(call run_stage,openroad -no_init -exit flow/cts.tcl,7_cts)
+	rm -f $@
+	$(call run_stage,openroad -no_init -exit flow/cts.tcl,7_cts,$(FLOW_OUT)/7_cts_tree.odb)
+	$(call run_stage,openroad -no_init -exit flow/cts_hold.tcl,7_cts_hold)
 
 $(FLOW_OUT)/8_global_route.odb: $(STAMPS)/8_global_route.sha $(FLOW_OUT)/7_cts.odb
 	$(call run_stage,openroad -no_init -exit flow/global_route.tcl,8_global_route)
+
+$(FLOW_OUT)/9_detail_route.odb: $(STAMPS)/9_detail_route.sha $(FLOW_OUT)/8_global_route.odb
+	$(call run_stage,openroad -no_init -exit flow/detail_route.tcl,9_detail_route)
+
+$(FLOW_OUT)/final.odb: $(STAMPS)/10_final.sha $(FLOW_OUT)/9_detail_route.odb
+	$(call run_stage,openroad -no_init -exit flow/final.tcl,10_final)
+
+# GDS streamed from the final DEF by the flow's merge script. The layout technology names its LEF
+# files relative to the DEF's folder, so it is written next to the DEF; a DEF streamed from elsewhere
+# would lose its vias with only a warning.
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach master,$(SRAM_MASTERS),$(FLOW_OUT)/kit/$(master).lef)
+GDS_CELLS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+
+$(FLOW_OUT)/final.gds: $(STAMPS)/11_gds.sha $(FLOW_OUT)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --output $(FLOW_OUT)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_OUT) --use-relative-paths
+	$(call run_stage,klayout -zz -rd design_name=karisimbi_eq -rd in_def=$(FLOW_OUT)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,11_gds)
+	! grep -q "ERROR" $(FLOW_OUT)/logs/11_gds.log

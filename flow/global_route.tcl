@@ -2,7 +2,7 @@
 # Port budgets count from the built tree, so the constraints are read with it.
 set ::clock_tree_built 1
 set checkpoint 7_cts
-source flow/open.tcl
+source flow/open_corners.tcl
 source flow/checks.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

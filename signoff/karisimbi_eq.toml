@@ -28,3 +28,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell can drive, and their tables end
+# there. The constraints hold these pins to the design's 1.0 ns limit instead.
+[[timing.macro_pin]]
+name = ["*.u_sram/addr0", "*.u_sram/addr1", "*.u_sram/wmask0"]
+reason = "the kit's SRAM views give address and mask pins a 0.04 ns slew limit that no sky130hd cell meets"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_stop_req"]
+to = ["u_clock_control.u_stop_sync.first"]
+reason = "the power manager's stop request is asynchronous to the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_stage.u_fifo.rd_gray", "u_input_stage.u_fifo.u_wr_gray_sync.d", "u_output_stage.u_fifo.rd_gray", "u_output_stage.u_fifo.u_wr_gray_sync.d"]
+reason = "Gray-coded FIFO pointers, which move one step at a time from a register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_stage.u_fifo.storage", "u_output_stage.u_fifo.storage"]
+reason = "FIFO words, written a cycle before the write pointer is published and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_input_stage.u_fifo.clear_level", "u_output_stage.u_fifo.clear_level"]
+reason = "the FIFO's common clear, registered on the free-running core clock, clears the far pointers asynchronously; it releases while both ports are closed, so every cleared flop's D equals its cleared value, and each port reopens only through a reset synchronizer on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "fe_rst_n", "fec_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a reset synchronizer in every domain it reaches, and the FIFO clear detector samples both resets of a FIFO on the free-running core clock"

@@ -1,0 +1,45 @@
+# Detailed routing on met1 to met4 along the global route, then antenna repair and its reroutes
+set ::clock_tree_built 1
+set checkpoint 8_global_route
+source flow/open_corners.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_thread_count $route_threads
+
+if {![grt::have_routes]} {
+  error "the checkpoint holds no global route"
+}
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+
+set route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+  -droute_end_iter $route_end_iteration -verbose 1 -output_drc $out/reports/route_drc.rpt]
+detailed_route {*}$route_args
+
+# Each round of diodes needs another route; the rounds stop once the checker finds nothing.
+for {set round 0} {$round < $antenna_route_rounds} {incr round} {
+  if {[check_antennas -report_file $out/reports/antenna_$round.rpt] == 0} break
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  check_placement
+  detailed_route {*}$route_args
+}
+set antenna_violations [check_antennas -report_file $out/reports/antenna.rpt]
+puts "Antenna violations after routing: $antenna_violations"
+global_connect
+write_db $out/9_detail_route.odb
+
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr open_nets
+    if {$open_nets <= 20} {
+      puts "Unrouted net: [$net getName]"
+    }
+  }
+}
+# The database is already written, so a failure here leaves it for inspection.
+if {$open_nets} {
+  error "$open_nets nets have no routed wire"
+}
+check_supplies
+report_design_area
