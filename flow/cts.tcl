@@ -128,39 +128,67 @@ report_clock_spread
 
 # Root delays
 # The free-running branch and the configuration tree are far smaller than the gated datapath tree, so
-# each gets clock cells at its root until its sinks' mean arrival is within half a cell of the core's.
-proc mean_arrival {pins} {
+# each gets clock cells at its root until the middle of its sinks' arrivals is within half a cell of
+# the datapath's. Centring the ranges rather than the means keeps the configuration flops inside the
+# datapath's spread, which bounds the skew between the two.
+proc arrival_centre {pins} {
   sta::worst_slack_cmd max
-  set total 0.0
+  set times {}
   foreach pin $pins {
     dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-      set total [expr {$total + [lindex [dict values $corners] 0]}]
+      lappend times [lindex [dict values $corners] 0]
     }
   }
-  return [sta::time_sta_ui [expr {$total / [llength $pins]}]]
+  set times [lsort -real $times]
+  return [sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times end]) / 2}]]
 }
 
-proc delay_root {net pins target location name} {
-  global root_delay_cell
+# Each root delay is a strong driver beside the gate or pin, which carries the clock up to the tree,
+# and then a chain of small clock buffers beside the tree's root buffer. With the chain at the pin, its
+# last small cell drove the 1.2 mm to the root at 2.2 ns of slew.
+proc delay_root {net pins target drive_location name} {
+  global root_delay_cell cts_root_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root_input $iterm
+      break
+    }
+  }
+  set root [$root_input getInst]
+  lassign [$root getLocation] root_x root_y
+  set chain_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+  insert_buffer -net $net -buffer_cell $cts_root_buffer -location $drive_location \
+    -buffer_name ${name}_drive_buffer -net_name ${name}_drive
+  set chain_net [[$root_input getNet] getName]
+  estimate_parasitics -placement
   set step 0.0
   for {set count 0} {$count < 20} {incr count} {
-    set mean [mean_arrival $pins]
+    set mean [arrival_centre $pins]
     if {$target - $mean <= $step / 2} break
-    insert_buffer -net $net -buffer_cell $root_delay_cell -location $location \
+    insert_buffer -net $chain_net -buffer_cell $root_delay_cell -location $chain_location \
       -buffer_name ${name}_delay_buffer_$count -net_name ${name}_delay_$count
     estimate_parasitics -placement
-    set step [expr {[mean_arrival $pins] - $mean}]
+    set step [expr {[arrival_centre $pins] - $mean}]
   }
-  puts [format "Root delay on %s: %d cells, mean %.3f ns against %.3f ns" $net $count $mean $target]
+  puts [format "Root delay on %s: drive buffer at the source, %d cells beside [$root getName], centre %.3f ns against %.3f ns" \
+    $net $count $mean $target]
 }
 
-set core_mean [mean_clock_arrival core_clk]
+set core_pins {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  if {[get_full_name $pin] ni $free_names} {
+    lappend core_pins $pin
+  }
+}
+set core_centre [arrival_centre $core_pins]
 set free_gate [[$free_net getFirstOutput] getInst]
 lassign [$free_gate getLocation] gate_x gate_y
-delay_root [$free_net getName] $free_sinks $core_mean [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y + $row_height) / $dbu}]] clk_free
+delay_root [$free_net getName] $free_sinks $core_centre [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y + $row_height) / $dbu}]] clk_free
 set config_port [$block findBTerm cfg_clk]
 set config_box [$config_port getBBox]
-delay_root [[$config_port getNet] getName] [all_registers -clock_pins -clock cfg_clk] $core_mean \
+delay_root [[$config_port getNet] getName] [all_registers -clock_pins -clock cfg_clk] $core_centre \
   [list [expr {double([$config_box xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMin] + $root_gate_row * $row_height) / $dbu}]] cfg_clk
 detailed_placement
 report_clock_spread
@@ -175,7 +203,11 @@ report_clock_spread
 # Repair against the tree
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes $repair_passes_worst
-repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all
+# This pass now and then stops on a flag it passes itself (STA-0562, "-rts"), an intermittent fault of
+# the tool. The pass is then left, with what it has already changed, and the stage goes on.
+if {[catch {repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all} message]} {
+  puts "Setup repair of all endpoints stopped: $message"
+}
 
 detailed_placement
 check_legal

@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
   -droute_end_iter $route_end_iteration -verbose 1 -output_drc $out/reports/route_drc.rpt]
 detailed_route {*}$route_args
+write_db $out/9_detail_route_first.odb
 
 # Each round of diodes needs another route; the rounds stop once the checker finds nothing.
 for {set round 0} {$round < $antenna_route_rounds} {incr round} {

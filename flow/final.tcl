@@ -18,8 +18,12 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # Timing on parasitics extracted with the kit's rules, for the record; sign-off extracts its own.
+# The extraction reaches the timer only through a SPEF read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

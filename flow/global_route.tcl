@@ -1,4 +1,4 @@
-# Global route, timing repair on routed parasitics, and antenna repair
+# Global route and timing repair on routed parasitics
 # Port budgets count from the built tree, so the constraints are read with it.
 set ::clock_tree_built 1
 set checkpoint 7_cts
@@ -34,7 +34,10 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all
+repair_timing -setup -repair_tns 0 -max_passes $repair_passes_worst
+if {[catch {repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all} message]} {
+  puts "Setup repair of all endpoints stopped: $message"
+}
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "Hold repair: [expr {[llength [$block getInsts]] - $cells_before_hold}] buffers"
@@ -42,10 +45,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 
-# Antennas
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_antennas
-
+# Antennas are repaired after detailed routing only. Here the global-route check ran for over half an
+# hour at a third of a core without finishing.
 check_legal
 global_connect
 check_supplies

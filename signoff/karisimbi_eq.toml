@@ -29,6 +29,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# Register access
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register file answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two byte-address bits are not decoded"
+
 # The SRAM views limit address and mask slew to 0.04 ns, which no cell can drive, and their tables end
 # there. The constraints hold these pins to the design's 1.0 ns limit instead.
 [[timing.macro_pin]]
