@@ -40,10 +40,12 @@ xcheck-fault:
 
 .PHONY: scan-flush scan-flush-fault
 
-# Scan flush through every chain of the placed netlist
-scan-flush: $(FLOW_OUT)/5_global_place.odb
+# Scan flush through every chain of the placed netlist, or of the final one under make signoff
+SCAN_FLUSH_DATABASE ?= $(FLOW_OUT)/5_global_place.odb
+
+scan-flush: $(SCAN_FLUSH_DATABASE)
 	@mkdir -p build/scan_flush
-	SCAN_DATABASE=$(FLOW_OUT)/5_global_place.odb SCAN_OUT=build/scan_flush \
+	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=build/scan_flush \
 	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee build/scan_flush/netlist.log
 	@test -s build/scan_flush/karisimbi_eq.v
 	python3 tests/scan/run_flush.py build/scan_flush/karisimbi_eq.v build/scan_flush/chains.txt \
@@ -51,9 +53,9 @@ scan-flush: $(FLOW_OUT)/5_global_place.odb
 	tail -n 1 build/scan_flush/flush.log | grep -q "^SCAN FLUSH PASS"
 
 # The same flush with one scan input of chain 16 tied low must fail on that chain alone
-scan-flush-fault: $(FLOW_OUT)/5_global_place.odb
+scan-flush-fault: $(SCAN_FLUSH_DATABASE)
 	@mkdir -p build/scan_flush
-	SCAN_DATABASE=$(FLOW_OUT)/5_global_place.odb SCAN_OUT=build/scan_flush \
+	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=build/scan_flush \
 	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee build/scan_flush/netlist.log
 	python3 tests/faults/scan_tie_input.py build/scan_flush/karisimbi_eq.v build/scan_flush/chain_members.txt 16 \
 	  build/scan_flush/fault/karisimbi_eq.v
@@ -62,3 +64,62 @@ scan-flush-fault: $(FLOW_OUT)/5_global_place.odb
 	  cat build/scan_flush/fault/flush.log; echo "the scan flush passed a chain broken on purpose"; exit 1; fi
 	grep "^chain\|^SCAN FLUSH" build/scan_flush/fault/flush.log
 	tail -n 1 build/scan_flush/fault/flush.log | grep -x "SCAN FLUSH FAIL chain 16"
+
+.PHONY: clock-check clock-check-fault
+
+# Insertion delay, skew and slew of the built clock trees at the three corners. The check judges the
+# database as it stands and does not rebuild it; a missing database fails.
+CLOCK_CHECK_DATABASE ?= $(FLOW_OUT)/final.odb
+
+clock-check:
+	@mkdir -p build/clock_check
+	python3 scripts/clock_check.py $(CLOCK_CHECK_DATABASE) --kit $(FLOW_OUT)/kit --out build/clock_check \
+	  2>&1 | tee build/clock_check/check.log
+
+# The same check on a copy with one core_clk flop behind four delay cells must fail on that flop's skew
+clock-check-fault:
+	rm -rf build/clock_check/fault
+	mkdir -p build/clock_check/fault
+	CLOCK_FAULT_DATABASE=$(CLOCK_CHECK_DATABASE) CLOCK_FAULT_OUT=build/clock_check/fault \
+	  openroad -no_init -exit tests/faults/clock_check_delay_leaf.tcl 2>&1 | tee build/clock_check/fault/delay.log
+	@test -s build/clock_check/fault/delayed.odb
+	if python3 scripts/clock_check.py build/clock_check/fault/delayed.odb --kit $(FLOW_OUT)/kit \
+	  --out build/clock_check/fault > build/clock_check/fault/check.log 2>&1; then \
+	  cat build/clock_check/fault/check.log; echo "the clock check passed a flop delayed on purpose"; exit 1; fi
+	cat build/clock_check/fault/report.txt
+	grep -F " $$(cat build/clock_check/fault/delayed_pin.txt)" build/clock_check/fault/report.txt | grep "^core_clk"
+	tail -n 1 build/clock_check/fault/report.txt | grep "^CLOCK CHECK FAIL .*core_clk skew"
+
+.PHONY: power-ratio power-ratio-fault
+
+# Standard-cell power with the channel stopped against full load, from gate-level activity. The
+# database is not a prerequisite, so that the check never starts the flow; a missing one fails it.
+POWER_DATABASE ?= $(FLOW_OUT)/final.odb
+
+power-ratio:
+	python3 scripts/power_ratio.py $(POWER_DATABASE) --kit $(FLOW_OUT)/kit --out build/power
+
+# The same check on a netlist whose datapath root gate never closes must end in POWER RATIO FAIL
+power-ratio-fault:
+	rm -rf build/power/fault
+	mkdir -p build/power/fault
+	if python3 scripts/power_ratio.py $(POWER_DATABASE) --kit $(FLOW_OUT)/kit --out build/power/fault \
+	  --fault gate-open > build/power/fault/check.log 2>&1; then \
+	  cat build/power/fault/check.log; echo "the power check passed a datapath clock that never stops"; exit 1; fi
+	cat build/power/fault/report.txt
+	tail -n 1 build/power/fault/report.txt | grep "^POWER RATIO FAIL stopped power is"
+
+.PHONY: signoff
+
+# Every stage to GDS, the whole sign-off run, then the project's own checks on the final database,
+# each with its planted fault. Every step runs even when an earlier one fails, and the target fails
+# if any did.
+OWN_CHECKS := xcheck xcheck-fault clock-check clock-check-fault power-ratio power-ratio-fault scan-flush scan-flush-fault
+
+signoff: $(FLOW_OUT)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check SCAN_FLUSH_DATABASE=$(FLOW_OUT)/final.odb || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

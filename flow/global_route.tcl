@@ -11,6 +11,17 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Test controls
+# The functional constraints hold scan_en and test_mode constant, and repair skips constant nets, so
+# until here scan_en reached about 8,600 scan flops unbuffered (240 ns of slew). Repair runs with
+# both free before the route.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_legal
+
 # Routing capacity
 # The reserve is set here and not before placement, because the placer reads the same adjustments and
 # on a flat block with macros would inflate every cell.
