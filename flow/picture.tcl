@@ -12,9 +12,19 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
 
-# Cell density as a heat map reads better than single cells at this size
+# Cell density as a heat map reads better than single cells at this size. A routed database shows
+# its signal wires on met1 to met4 instead, with PICTURE_STYLE set to routing.
 gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(PICTURE_STYLE)] && $::env(PICTURE_STYLE) eq "routing"} {
+  foreach layer {met1 met2 met3 met4} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 gui::set_display_controls "Misc/Instances/Pins" visible false
 # The area is given, since an offscreen window has no size of its own
 set die [[ord::get_db_block] getDieArea]
