@@ -7,7 +7,7 @@ file mkdir $out
 read_db $database
 set block [ord::get_db_block]
 
-# Scan inputs and ports that a net reaches, through the buffers that repair put in
+# Scan inputs and ports that a net reaches, through the buffers and hold delay cells that repair put in
 proc scan_loads {net} {
   set loads {}
   set ports {}
@@ -27,7 +27,7 @@ proc scan_loads {net} {
       set master [[[$iterm getInst] getMaster] getName]
       if {$pin eq "SCD"} {
         lappend loads $iterm
-      } elseif {[regexp {__(clk)?buf_\d+$} $master]} {
+      } elseif {[regexp {__((clk)?buf_\d+|dlygate\w+|dlymetal\w+|clkdlybuf\w+)$} $master]} {
         set output [[[$iterm getInst] findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend frontier $output
