@@ -108,10 +108,11 @@ wait for their stage of the flow.
      - Clock control's flops are clocked through a gate of the same kind with its enable tied
        high, followed by the same trunk. Every core sink, macro clock pins included, counts
        toward the skew.
-     - The skew check at ss and ff over every ``core_clk`` sink and the configuration flops,
-       on the clock-tree and routed databases. An ff hold report from clock control into the
-       datapath.
-     - fixed in the RTL, to be checked after clock-tree synthesis
+     - ``make clock-check`` on the routed database at ss, tt and ff over every ``core_clk`` sink,
+       macro clock pins included, and the configuration flops. The sign-off hold check at ff.
+     - fixed in the RTL. Routed (run route-01): skew 0.866 ns at ss, 0.513 ns at tt, 0.353 ns at
+       ff, the same with the configuration flops, and hold met at ff (+0.041 ns). The ss limit is
+       still missed
    * - R8
      - Four macros in row B are 2,325.8 um wide. With 40 um halos they need 2,645.8 um against a
        core of 2,595 um, and a symmetric row left a trunk gap of 30 um.
@@ -180,7 +181,9 @@ wait for their stage of the flow.
      - ``test=resets`` reads STATUS in the first cycle after a core reset and again after the
        synchronizer latency, and ``test=axil`` reads the stopped flag. The sign-off crossing
        check.
-     - fixed in the RTL, runs pass, crossing check to be run
+     - fixed in the RTL, runs pass. The sign-off crossing check passes on the final netlist (run
+       route-01). It counts ``cfg_clk`` with its master ``core_clk``, so it does not judge these
+       synchronizers, and the bench runs stand for them
 
 One request was not adopted. Two reviewers asked to lower the cell ceiling of 76,000. The limit
 is a ceiling at twice the estimate, because synthesis settings alone move the count by half. The

@@ -190,27 +190,34 @@ macros a tree of their own that lands about 1 ns ahead of the flops, so the sixt
 taken off ``clk_dp`` while the tree is built and then joined to the leaf net of the nearest flop.
 They land 0.2 to 0.4 ns ahead of the mean, inside the window.
 
-``clk_free`` and ``cfg_clk`` are far smaller trees. Each gets ``clkbuf_2`` cells at its root, beside its
-pin or gate, until the mean arrival of its flops is within half a cell of the datapath's. That took
-seven cells on ``clk_free`` and one on ``cfg_clk``, whose single cell drives the long run to the north
-strip. ``fe_clk`` and ``fec_clk`` have trees of their own and are not balanced against the core.
+``clk_free`` and ``cfg_clk`` are far smaller trees. Each gets a ``clkbuf_16`` beside its gate or pin,
+which carries the clock over the long run to its tree's root buffer, and then ``clkbuf_2`` cells beside
+that root buffer until the middle of its sinks' arrivals is within half a cell of the middle of the
+datapath's. Centring the ranges, not the means, keeps the configuration flops inside the datapath's
+spread, so they add nothing to the skew between the two. That took 13 cells on ``clk_free`` and 11 on
+``cfg_clk``. As first built, with the cells beside the pin, the last small cell drove the 1.2 mm run to
+the ``cfg_clk`` root at 2.2 ns of slew. ``fe_clk`` and ``fec_clk`` have trees of their own and are not
+balanced against the core.
 
-Latency at ss, as the mean of the early and late arrival at each sink, with macro clock pins counted.
-The first columns are after the clock-tree stage with placement parasitics, the last after global
-routing, before its repair.
+Latency on the routed database of run route-01, as ``make clock-check`` reports it: the late arrival
+at each sink with the derates, parasitics extracted with the kit's nominal rules, macro clock pins
+counted.
 
-==========================  ======  ===============  ======  ===============  ======
-clock                       sinks   latency (tree)   skew    latency (route)  skew
-==========================  ======  ===============  ======  ===============  ======
-core_clk                    8,013   3.10 to 3.96 ns  0.87    2.96 to 3.73 ns  0.77
-cfg_clk                     167     3.43 to 3.81 ns  0.38    2.82 to 3.06 ns  0.25
-core_clk with cfg_clk                                0.87                     0.91
-fe_clk                      436     3.32 to 3.49 ns  0.17    3.12 to 3.40 ns  0.28
-fec_clk                     50      2.26 to 2.38 ns  0.13    2.00 to 2.12 ns  0.13
-==========================  ======  ===============  ======  ===============  ======
+==========================  ======  ===================  ======  ===================  ======
+clock                       sinks   latency at ss        skew    latency at ff        skew
+==========================  ======  ===================  ======  ===================  ======
+core_clk                    8,013   3.254 to 4.120 ns    0.866   1.302 to 1.656 ns    0.353
+cfg_clk                     167     3.687 to 3.973 ns    0.287   1.415 to 1.567 ns    0.152
+core_clk with cfg_clk                                    0.866                        0.353
+fe_clk                      436     2.502 to 2.691 ns    0.190   0.973 to 1.054 ns    0.081
+fec_clk                     50      1.543 to 1.669 ns    0.126   0.597 to 0.672 ns    0.075
+==========================  ======  ===================  ======  ===================  ======
 
-The tree misses the specification's limits of 3.5 ns insertion and 0.7 ns skew. The latest sinks
-share one branch of the back end around (900, 1200) um, and the earliest are single flops on lightly
-loaded leaves. The root delay on ``cfg_clk`` was set with placement parasitics and comes out 0.7 ns
-early once routed. The tree is built without wide-wire rules, so the trunk is routed on met3 and met4
-at the default width, not yet at the double width that the plan asks for.
+The tree misses the specification's limits of 3.5 ns insertion and 0.7 ns skew at ss, and meets the
+skew limit at tt (0.513 ns) and ff. Eight ``clkbuf_16`` stages stand between the datapath gate and a
+flop (the trunk driver, six H-tree levels and the leaf), at 0.35 to 0.6 ns each at ss, so the
+insertion target needs fewer levels, and the sign-off limit of 150 ps on clock-pin slew at tt (324 ps
+now) needs smaller leaf clusters, which adds levels. The two pull against each other on this die and
+are the clock tree's open work. The ``fe_clk`` pin still drives the run to its tree's root itself,
+at 1.18 ns of slew at ss. The tree is built without wide-wire rules, so the trunk is routed on met3
+and met4 at the default width, not yet at the double width that the plan asks for.

@@ -472,18 +472,23 @@ Checks beyond sign-off
 The ``signoff`` command judges function, timing, layout and the decks. Our own short scripts
 cover the targets that it does not measure.
 
-=============================================  ==============================================
-check                                          limit
-=============================================  ==============================================
-insertion delay and skew on the routed         3.5 ns insertion, 0.7 ns skew within each
-database, every corner                         domain and between core and configuration
-standard-cell power with the channel stopped   15% of full load
-scan flush through every chain, final netlist  every chain shifts its pattern through
-four-state simulation after reset (Icarus)     no unknown control output
-``make check-floorplan``, in CI                utilization, keep-outs, pin sides, macro
+=============================================  ==============================================  ======================
+check                                          limit                                           script
+=============================================  ==============================================  ======================
+insertion delay and skew on the routed         3.5 ns insertion at ss, 0.7 ns skew within      ``make clock-check``
+database, every corner; clock slew             each domain and between core and
+                                               configuration, 1.0 ns clock slew
+standard-cell power with the channel stopped   15% of full load                                ``make power-ratio``
+scan flush through every chain, final netlist  every chain shifts its pattern through          ``make scan-flush``
+four-state simulation after reset (Icarus)     no unknown control output                       ``make xcheck``
+floorplan and scan rules, in CI                utilization, keep-outs, pin sides, macro        ``make check-floorplan``
                                                orientation, chains, routing layers
-``FIGURE block_cycles`` from the testbench     840 cycles
-=============================================  ==============================================
+``FIGURE block_cycles`` from the testbench     840 cycles                                      sign-off goals
+=============================================  ==============================================  ======================
+
+Each script fails when it cannot run, and is run once on a copy broken on purpose, where it must
+fail: by its own ``-fault`` target, or inside ``make check-floorplan`` for the floorplan rules. ``make signoff``
+runs them all on the final database. A miss stands in ``signoff/pending`` under the script's name.
 
 Other pages
 -----------

@@ -3,7 +3,8 @@ Runs
 
 One line for each run that decided something. Slack is setup at ss_100C_1v60 with 5% derates and
 the specified uncertainty, read by the flow's own report after the stage named, with ideal clocks
-up to placement. DRC is not reached by any run yet.
+up to placement, and by the sign-off command for a routed run. ``runs/signoff.csv`` holds the
+figures of the last whole sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +55,16 @@ up to placement. DRC is not reached by any run yet.
      - not run
      - 80,647 plus tree and 44 hold buffers
 
+   * - :doc:`route-01 <route-01/record>`
+     - e9cd880 (flow), ad764db (RTL)
+     - GDS, whole sign-off run
+     - -0.220 at sign-off, 1 endpoint
+     - -0.220
+     - +0.041 at ff
+     - 0
+     - 0 (DRC and LVS pass)
+     - 91,522 placed, 2739.76 x 1966.56 um
+
 .. toctree::
    :hidden:
 
@@ -61,3 +72,4 @@ up to placement. DRC is not reached by any run yet.
    place-01/record
    cts-01/record
    cts-02/record
+   route-01/record
