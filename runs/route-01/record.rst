@@ -53,8 +53,12 @@ wire length, vias                            4,200,611 um, 676,081
 ===========================================  =====================================================
 
 The sign-off run ended ``SIGNOFF FAIL`` before the misses were listed, with 24 checks passed and
-rtl, antenna, slack, clocks and electrical failed. With the rows of ``signoff/pending`` it is
-``SIGNOFF OPEN``. The lines of the failing checks::
+rtl, antenna, slack, clocks and electrical failed. Run again with the rows of ``signoff/pending``
+on the same files, it ends::
+
+    SIGNOFF OPEN karisimbi_eq (not signed off): 25 passed; open: rtl, antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The lines of the failing checks in the first run::
 
     FAIL  antenna      0 of 1 items passed
             fail nets: 893 nets break an antenna rule: _000003_ on met3 at place18385/A (ratio 3914.83, at most 400.00) ...
