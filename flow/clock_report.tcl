@@ -22,3 +22,16 @@ proc report_clock_spread {} {
     puts [format "Clock core_clk with cfg_clk: skew %6.3f ns" [expr {max($core_high, $cfg_high) - min($core_low, $cfg_low)}]]
   }
 }
+
+# Middle of the range of the arrivals at some clock pins, in ns
+proc arrival_centre {pins} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      lappend times [lindex [dict values $corners] 0]
+    }
+  }
+  set times [lsort -real $times]
+  return [sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times end]) / 2}]]
+}

@@ -58,7 +58,7 @@ foreach iterm $macro_clocks {
 }
 
 # Trees below the root gates and from the other clock pins
-# The core_clk net is left out, so the pin drives both gates directly. The free-running gate's own
+# The core_clk net is left out: the pin drives both gates through the port driver added below. The free-running gate's own
 # branch is not balanced against the datapath here, so its sinks are listed for the root delay below.
 set tree_nets {}
 set free_sinks {}
@@ -258,12 +258,16 @@ if {$odd} {
   error "$odd clock sinks below clk_dp see an odd number of inverters"
 }
 
-# Port drivers for the asynchronous clocks
-# Without them the pins drove their runs to the tree roots themselves, at 1.2 ns of slew at ss.
-foreach port {fe_clk fec_clk} {
+# Port drivers
+# Without them the fe_clk and fec_clk pins drove their runs to the tree roots themselves, at 1.2 ns of
+# slew at ss. The core_clk pin drives its two root gates through one as well, so that the port has a
+# single load, as every clock port of the block does.
+# The core_clk driver goes one row below its root gates.
+foreach port {core_clk fe_clk fec_clk} {
   set pin_box [[$block findBTerm $port] getBBox]
+  set row [expr {$port eq "core_clk" ? $root_gate_row - 1 : $root_gate_row}]
   insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $cts_root_buffer \
-    -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMin] + $root_gate_row * $row_height) / $dbu}]] \
+    -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMin] + $row * $row_height) / $dbu}]] \
     -buffer_name ${port}_drive_buffer -net_name ${port}_drive
 }
 
@@ -293,6 +297,114 @@ foreach iterm $macro_clocks {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [[$best getNet] getName]"
 }
 
+# Leaf nets spread too wide
+# Where a tree has few sinks over a wide area, its last level drives them over long wires: on run
+# route-03 a cfg_clk driver reached eight flops over 1.9 mm (0.37 pF, 362 ps of slew at tt against 150),
+# an fec_clk driver 19 flops over 770 um, and a datapath leaf with an SRAM clock pin 26 pins over 300 um.
+# The sinks of each such driver are cut in two along the longer side of their box until each part
+# spans at most cts_leaf_span um (half perimeter), and each part but the one nearest the driver gets a
+# copy of the driver beside it. The copies take the driver's input, so no sink changes level or sense.
+# Where the sinks lie far apart, the long wire then moves one level up: with run route-03's placement
+# a cfg_clk level-3 buffer drove 0.46 pF to the copies at the tree stage. Feeding each copy from the
+# nearest driver of the same tree and depth was tried there and widened the configuration tree's spread
+# (0.69 against 0.63 ns at the tree stage), so it is not done. The spread that is left is taken up by
+# the root delays, which the global-route stage sets again on the routed wires.
+proc is_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match *__clkbuf_* $master] || [string match *__clkinv_* $master]}]
+}
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc point_span {iterms} {
+  set xs [lmap iterm $iterms {lindex [pin_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_point $iterm] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc cut_parts {iterms limit} {
+  lassign [point_span $iterms] dx dy
+  if {[llength $iterms] < 2 || $dx + $dy <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [pin_point $a] $axis] - [lindex [pin_point $b] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [cut_parts [lrange $sorted $half end] $limit]]
+}
+set leaf_limit [expr {round($cts_leaf_span * $dbu)}]
+set leaf_copies 0
+set leaf_nets 0
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![is_clock_cell $inst]} continue
+  set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+  set output_net [$output getNet]
+  if {$output_net eq "NULL"} continue
+  set loads {}
+  set sinks_only 1
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_clock_cell [$iterm getInst]] && ![dummy_load [$iterm getInst]]} {
+      set sinks_only 0
+    }
+    lappend loads $iterm
+  }
+  if {$sinks_only && [llength $loads]} {
+    lappend leaf_drivers [list $inst $output $loads]
+  }
+}
+foreach leaf_driver $leaf_drivers {
+  lassign $leaf_driver inst output loads
+  if {[llength $loads] < 2} continue
+  set parts [cut_parts $loads $leaf_limit]
+  if {[llength $parts] < 2} continue
+  incr leaf_nets
+  # The driver keeps the part whose centre lies nearest to it.
+  lassign [pin_point $output] driver_x driver_y
+  set centres {}
+  set nearest 0
+  set nearest_distance -1
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [pin_point $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    set distance [expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest [llength $centres]
+      set nearest_distance $distance
+    }
+    lappend centres $centre
+  }
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    if {$index == $nearest} continue
+    lassign [lindex $centres $index] x y
+    set name [$inst getName]_part$index
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach iterm [lindex $parts $index] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+}
+puts "Leaf nets wider than $cts_leaf_span um: $leaf_nets, with $leaf_copies driver copies"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
@@ -304,17 +416,6 @@ report_clock_spread
 # each gets clock cells at its root until the middle of its sinks' arrivals is within half a cell of
 # the datapath's. Centring the ranges rather than the means keeps the configuration flops inside the
 # datapath's spread, which bounds the skew between the two.
-proc arrival_centre {pins} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin $pins {
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-      lappend times [lindex [dict values $corners] 0]
-    }
-  }
-  set times [lsort -real $times]
-  return [sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times end]) / 2}]]
-}
 
 # Each root delay is a strong driver beside the gate or pin, which carries the clock up to the tree,
 # and then a chain of small clock buffers beside the tree's root buffer. With the chain at the pin, its

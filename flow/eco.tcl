@@ -112,27 +112,42 @@ puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route
 global_connect
 
 global_route -end_incremental
-set applied 1
+write_db $out/9_eco_unrouted.odb
+
+# The router can stop with DRT-1231 on a pin of a cell that the repair did not touch (run route-02 on
+# cfg_slot[57]/RESET_B, run route-03 on a DFE tap flop's RESET_B), even with the nets of every cell
+# within two rows routed again. Each attempt routes in a session of its own (flow/eco_route.tcl), which
+# on DRT-1231 takes up the wires near the named pins for the next attempt. If no attempt routes clean,
+# the stage passes the detailed route on unchanged and says so.
+set applied 0
 if {[dict size $nets]} {
-  set_thread_count $route_threads
-  # On run route-02 the router stopped here with DRT-1231, a flop pin with no access point after the
-  # edits, even with the neighbours' nets routed again. The stage then passes the detailed route on
-  # unchanged and says so, and the report below is of that route.
-  if {[catch {detailed_route -droute_end_iter $route_end_iteration -verbose 1 -output_drc $out/reports/eco_drc.rpt} message]} {
-    puts "ECO NOT APPLIED: the reroute of the edited nets stopped ($message), so the detailed route passes on unchanged"
-    set applied 0
-  } else {
-    set antenna_violations [check_antennas -report_file $out/reports/eco_antenna.rpt]
-    puts "Antenna violations after the ECO route: $antenna_violations"
+  set ::env(ECO_ROUTE_IN) 9_eco_unrouted
+  set ::env(ECO_ROUTE_OUT) 9_eco_routed
+  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    set status [catch {exec openroad -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message options]
+    if {!$status} {
+      set applied 1
+      break
+    }
+    set code [lindex [dict get $options -errorcode] 0]
+    set exit_code [expr {$code eq "CHILDSTATUS" ? [lindex [dict get $options -errorcode] 2] : -1}]
+    if {$exit_code != 3} {
+      puts "ECO NOT APPLIED: attempt $attempt of the reroute failed ($message), so the detailed route passes on unchanged"
+      break
+    }
+    puts "ECO: attempt $attempt stopped on DRT-1231"
+  }
+  if {!$applied && $exit_code == 3} {
+    puts "ECO NOT APPLIED: $eco_route_attempts attempts of the reroute stopped on DRT-1231, so the detailed route passes on unchanged"
   }
 }
 if {$applied} {
-  check_supplies
-  write_db $out/9_eco.odb
+  # The routed database holds this session's netlist, so the extraction of its wires times it here.
+  file copy -force $out/9_eco_routed.odb $out/9_eco.odb
   read_extraction 9_eco 9_eco_after
   report_state "After the repair"
 } else {
+  # The netlist in this session holds the edits that were not routed, so no timing of it against the
+  # unchanged route is valid (STA-1651): the report before the repair describes the route passed on.
   file copy -force $out/9_detail_route.odb $out/9_eco.odb
-  read_extraction 9_eco 9_eco_after
-  report_state "Without the repair"
 }

@@ -1,45 +1,53 @@
 # Global route and timing repair on routed parasitics
-# Port budgets count from the built tree, so the constraints are read with it.
+# The first route is made in a session of its own (flow/global_route_first.tcl), and read back here from
+# its guides. Port budgets count from the built tree, so the constraints are read with it.
+exec openroad -no_init -exit flow/global_route_first.tcl >@ stdout 2>@ stderr
 set ::clock_tree_built 1
-set checkpoint 7_cts
+set checkpoint 8_global_route_first
 source flow/open_corners.tcl
 source flow/checks.tcl
+source flow/clock_route.tcl
+source flow/clock_report.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
-
-# Test controls
-# The functional constraints hold scan_en and test_mode constant, and repair skips constant nets, so
-# until here scan_en reached about 8,600 scan flops unbuffered (240 ns of slew). Repair runs with
-# both free before the route.
-estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-check_legal
-
-# Routing capacity
-# The reserve is set here and not before placement, because the placer reads the same adjustments and
-# on a flat block with macros would inflate every cell.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# A failed route still leaves a database, for the congestion map.
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose} message]} {
-  write_db $out/8_global_route_failed.odb
-  error $message
+if {![grt::have_routes]} {
+  error "the first global route holds no routes"
 }
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Root delays of the free-running branch and the configuration tree against the datapath tree
+report_clock_spread
+set free_pins [tree_sinks [$block findInst clkbuf_0_clk_free]]
+set free_names [lmap pin $free_pins {get_full_name $pin}]
+set core_pins {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  if {[get_full_name $pin] ni $free_names} {
+    lappend core_pins $pin
+  }
+}
+if {![llength $free_pins] || ![llength $core_pins]} {
+  error "no sinks found below clkbuf_0_clk_free, or none on the datapath tree"
+}
+set core_centre [arrival_centre $core_pins]
+rebalance_root clkbuf_0_clk_free clk_free $free_pins $core_centre
+rebalance_root clkbuf_0_cfg_clk cfg_clk [all_registers -clock_pins -clock cfg_clk] $core_centre
+report_clock_spread
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Repair on routed parasitics
-repair_design
+# Sign-off extracts more than this estimate: on run route-03 336 pins came out over 1.0 ns of slew at ss
+# and four SRAM dout1 pins over their capacitance, where this repair had seen none. It repairs with margins.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -75,4 +83,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency
 report_design_area
+
+# The incremental reroutes of the repairs can send a clock net round about again.
+reroute_detoured_clocks $clock_detour_extra $clock_detour_ratio $out/reports/clock_detours.txt
 write_db $out/8_global_route.odb

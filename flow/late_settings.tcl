@@ -3,10 +3,28 @@
 
 # Clock drivers of the last inverted level with more loads than this are split in two.
 set cts_split_fanout 8
+# A driver of sinks gets copies until each copy's sinks span at most this half perimeter, in um. A leaf
+# of 24 sinks within 70 um, as the tree builder clusters them, spans about 100 um.
+set cts_leaf_span 150
 
 # Hold is repaired at the fast corner, with this margin for the change from estimated to extracted wires.
 set lib_fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set hold_margin 0.05
+
+# Global route: a clock net whose first route is longer than on an empty grid by more than this many um
+# and this many times follows the route of the empty grid (flow/clock_route.tcl).
+set clock_detour_extra 100
+set clock_detour_ratio 1.5
+# Repair on the global route: margins below the slew and capacitance limits, for what sign-off's
+# extraction finds beyond the estimate. They are percentages.
+set route_slew_margin 30
+set route_cap_margin 20
+
+# Antenna repair on the global route. With a margin of 30% the repair left 1 net on the global route
+# and the detailed route 98 (run route-03), whose met3 runs came out longer than the global route's.
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 50
 
 # Detailed routing: its own thread count, pinned, since the router's result follows it.
 set route_threads 12
@@ -21,3 +39,5 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# Routes of the ECO, each after the wires near the pins where the last one stopped were taken up
+set eco_route_attempts 3

@@ -80,6 +80,3 @@ set hold_margin 0.1
 # Global route
 set clock_layer_min met3
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set antenna_diode sky130_fd_sc_hd__diode_2
-set antenna_iterations 5
-set antenna_ratio_margin 30
