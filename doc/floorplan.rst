@@ -185,23 +185,38 @@ purpose (``flow/bad_floorplan.tcl``) and fails unless the check rejects it.
 Clock tree as built
 -------------------
 
-Both root gates are fixed in the south strip, two rows above the ``core_clk`` pin, so the pin drives
-them directly and the placer cannot pull them towards clock control's logic in the band. Behind the
-datapath gate a ``clkbuf_16`` drives the trunk north through the row B gap to the root buffer of the
-datapath tree, at the middle of its flops. From there an H-tree of ``clkbuf_16`` branches in five
-levels to leaf buffers, each of which serves up to 40 flops within 120 um. The tree builder gives
-macros a tree of their own that lands about 1 ns ahead of the flops, so the sixteen SRAM clock pins are
-taken off ``clk_dp`` while the tree is built and then joined to the leaf net of the nearest flop.
-They land 0.2 to 0.4 ns ahead of the mean, inside the window.
+Both root gates are fixed in the south strip, two rows above the ``core_clk`` pin, and a
+``clkbuf_16`` one row below them drives the two from the pin, so that the pin has a single load as
+every clock port of the block has. Behind the datapath gate a ``clkbuf_16`` drives the trunk north
+through the row B gap to the root of the datapath tree, at the middle of its flops. From there the
+H-tree branches through six levels of ``clkinv_16`` to leaf buffers (``clkbuf_16``), each of which
+serves up to 24 flops within 70 um, as :doc:`specification` derives. The tree builder gives macros a
+tree of their own that lands about 1 ns ahead of the flops, so the sixteen SRAM clock pins are taken
+off ``clk_dp`` while the tree is built and then joined to the leaf net of the nearest flop.
 
-``clk_free`` and ``cfg_clk`` are far smaller trees. Each gets a ``clkbuf_16`` beside its gate or pin,
-which carries the clock over the long run to its tree's root buffer, and then ``clkbuf_2`` cells beside
-that root buffer until the middle of its sinks' arrivals is within half a cell of the middle of the
-datapath's. Centring the ranges, not the means, keeps the configuration flops inside the datapath's
-spread, so they add nothing to the skew between the two. In run route-03 that took 9 cells on
-``clk_free`` and 5 on ``cfg_clk``. As first built, with the cells beside the pin, the last small cell drove the 1.2 mm run to
-the ``cfg_clk`` root at 2.2 ns of slew. ``fe_clk`` and ``fec_clk`` have trees of their own and are not
-balanced against the core.
+Four steps after the tree builder come from the misses of run route-03:
+
+* A driver of sinks whose sinks span more than 150 um (half perimeter) is copied until each copy's
+  sinks span less, and each copy stands at the middle of its sinks and takes the driver's input. On
+  run route-03 a ``cfg_clk`` driver reached eight flops over 1.9 mm, an ``fec_clk`` driver 19 over
+  770 um and a datapath leaf with an SRAM clock pin 26 pins over 300 um, and 50 clock pins were over
+  150 ps of slew at tt. The tree stage of run route-04 made 91 copies for 55 drivers.
+* The global router can send a clock net round about in its congestion rounds. On run route-03 the
+  level-5 net ``clknet_5_14_0_clk_dp``, five pins 274 um apart in the channel between banks 1 and 2,
+  went west under bank 1, up the channel between banks 0 and 1 and back east above bank 1, 3.6 mm of
+  guides and 0.49 pF at ss. Its 209 sinks came 0.8 ns after the rest, and made both the insertion and
+  the skew miss. Every clock net is now routed a second time on an empty grid, and where its first
+  route is longer by more than 100 um and 1.5 times, it takes the second route
+  (``flow/clock_route.tcl``). In run route-04 that took six nets after the first route and one after
+  the repairs.
+* ``clk_free`` and ``cfg_clk`` are far smaller trees. Each gets a ``clkbuf_16`` beside its gate or
+  pin, which carries the clock over the long run to its tree's root buffer, and then ``clkbuf_2``
+  cells beside that root buffer until the middle of its sinks' arrivals is within half a cell of the
+  middle of the datapath's. Centring the ranges, not the means, keeps the configuration flops inside
+  the datapath's spread. The tree stage sets the chains on placement parasitics, and the global-route
+  stage sets them again on the routed wires: in run route-04 ``clk_free`` lost two of its eight
+  cells, and ``cfg_clk`` kept its five.
+* ``fe_clk`` and ``fec_clk`` have trees of their own and are not balanced against the core.
 
 Latency on the routed database of run route-03, as ``make clock-check`` reports it: the late arrival
 at each sink with the derates, parasitics extracted with the kit's maximum, nominal and minimum rules
@@ -219,10 +234,11 @@ fec_clk                     50      1.316 to 1.468 ns    0.152   0.505 to 0.573 
 
 The datapath tree has the gate, the trunk driver, six inverter levels and the leaf between the pin
 and a flop, and its mean arrival at ss is 3.005 ns, within the budget of 3.2 ns that
-:doc:`specification` gives. The latest sinks miss the 3.5 ns limit, and the skew misses 0.7 ns at ss
-(0.684 ns at tt). The worst clock slew, 0.945 ns at ss, is at the input of a split copy of a
-last-level driver, which stands at the middle of its half of the leaves, and the cause of the late
-sinks is not yet found (run route-03's record gives what was tried). Clock-pin slew at tt is under 150 ps on all but 50 of 8,650 pins, the worst (362 ps) on the
-configuration tree's reset synchronizer. ``fe_clk``, ``fec_clk`` and ``cfg_clk`` have a
-``clkbuf_16`` at their pins. The tree is built without wide-wire rules, so the trunk is routed on
+:doc:`specification` gave before the ``core_clk`` port driver (3.43 ns with it). The latest sinks miss the 3.5 ns limit, and the skew misses 0.7 ns at ss
+(0.684 ns at tt). The worst clock slew, 0.945 ns at ss, is at the far pins of the detoured level-5
+net described above, and its 209 sinks are the late ones; run route-04's record gives the tree on its
+global route with the fixes (core 2.857 to 3.234 ns at ss before the derate). Clock-pin slew at tt is
+under 150 ps on all but 50 of 8,650 pins, the worst (362 ps) on the configuration tree's reset
+synchronizer, one of the wide leaves above. In route-03 ``fe_clk``, ``fec_clk`` and ``cfg_clk`` had a
+``clkbuf_16`` at their pins, and the flow now puts one at ``core_clk`` too. The tree is built without wide-wire rules, so the trunk is routed on
 met3 and met4 at the default width.

@@ -350,19 +350,22 @@ margin. The macro clock pins may arrive early within the skew window, which adds
 Clock tree
 ~~~~~~~~~~
 
-The core insertion delay must stay under 3.5 ns at ss, root gates included, and we build the tree
-to a budget of 3.2 ns. The trunk runs from the south pin up the row B gap to the centre of the band
-and branches as an H-tree from there. A ``clkbuf_16`` stage costs 0.36 to 0.57 ns at ss on these
-loads, most of it in the cell's own first stage, while a ``clkinv_16`` costs 0.22 to 0.40 ns. The
-tree root and every H-tree level down to the first level that drives a leaf are therefore
-inverters, six on every path, and the trunk driver and the leaves are buffers. The budget below is
-set about 6% above the delays that the global route of the datapath tree gave at ss, with the
-slow corner's wire RC scaled to sign-off's extraction, and it sums to 3.2 ns.
+The core insertion delay must stay under 3.5 ns at ss, root gates included. The trunk runs from the
+south pin up the row B gap to the centre of the band and branches as an H-tree from there. A
+``clkbuf_16`` stage costs 0.36 to 0.57 ns at ss on these loads, most of it in the cell's own first
+stage, while a ``clkinv_16`` costs 0.22 to 0.40 ns. The tree root and every H-tree level down to the
+first level that drives a leaf are therefore inverters, six on every path, and the trunk driver and
+the leaves are buffers. The budget below is set about 6% above the delays that the global route of
+the datapath tree gave at ss, with the slow corner's wire RC scaled to sign-off's extraction. It was
+first 3.2 ns. The rule that every port has a buffer then put a ``clkbuf_16`` at the ``core_clk`` pin,
+0.22 ns at ss on the global route of run route-04, and the budget is now 3.43 ns, 0.07 ns under the
+limit.
 
 ==========================================  ===============  ======
 segment                                     cell             ns
 ==========================================  ===============  ======
-clock pin to the root gate                  port driver      0.07
+clock pin, from the constraints' driver     ``buf_4``        0.07
+port driver beside the pin                  ``clkbuf_16``    0.23
 root gate                                   ``sdlclkp_4``    0.36
 trunk up the row B gap                      ``clkbuf_16``    0.48
 tree root at the centre of the band         ``clkinv_16``    0.42
@@ -372,7 +375,7 @@ H-tree level 3                              ``clkinv_16``    0.33
 H-tree level 4                              ``clkinv_16``    0.35
 last level, at most eight leaves each       ``clkinv_16``    0.24
 leaf, at most 24 sinks within 70 um         ``clkbuf_16``    0.36
-total, against 3.5                                           3.20
+total, against 3.5                                           3.43
 ==========================================  ===============  ======
 
 The leaves are sized for the sign-off limit of 150 ps of clock-pin slew at tt. Between 28 and
@@ -382,7 +385,14 @@ extraction and for the wire's own resistance to the far pin. A flop's clock pin 
 sinks within 70 um carry 43 fF of pins and, with about 280 um of wire at 0.17 fF/um, some 90 fF in
 all, which gives about 110 ps at tt. The last inverted level drove up to 15 leaves over its region
 (0.64 pF and 0.61 ns of slew at ss on the global route), so a driver with more than eight leaves is
-split in two.
+split in two. Where a tree has few sinks over a wide area, as the configuration, ``fec_clk`` and
+free-running trees have, a driver of sinks reached flops up to 1.9 mm apart (run route-03, 362 ps of
+slew at tt). A driver whose sinks span more than 150 um (half perimeter) therefore gets copies, each
+beside its own part of the sinks, so that no part spans more.
+
+Every clock net is routed on met3 and met4, and its global route may not be much longer than the same
+net's route on an empty grid, since one detour can make the whole miss: on run route-03 one level-5
+net took 3.6 mm round a bank for a 274 um span and put its 209 sinks 0.8 ns after the rest.
 
 The skew limit of 0.7 ns covers every core sink (gated flops, clock control's flops and the macro
 clock pins) and the configuration flops against the core flops. The configuration tree is short

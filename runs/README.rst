@@ -83,6 +83,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 (DRC and LVS pass); 98 antenna nets
      - 100,217 placed, 2739.76 x 1966.56 um
+   * - :doc:`route-04 <route-04/record>`
+     - 36e84f6 (flow), ad764db (RTL)
+     - detailed route (not finished at this commit)
+     - -0.090 at global route
+     - -0.231 at global route
+     - +0.060 at global route
+     - 0
+     - not run
+     - 80,647 synthesized, 2739.76 x 1966.56 um
 
 .. toctree::
    :hidden:
@@ -94,3 +103,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    route-01/record
    route-02/record
    route-03/record
+   route-04/record
