@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/karisimbi_eq.toml
 # The README's test command: model tests, the function checks, the four-state reset run, the flow
 # through global placement with its floorplan and scan rules, the scan flush, and the early sign-off
 # on the placed database. Each own check also runs once on a fault planted on purpose.
-ci: model-test function xcheck xcheck-fault ci-flow rtl-pairing rtl-pairing-fault scan-flush scan-flush-fault early
+ci: model-test function xcheck xcheck-fault ci-flow rtl-pairing rtl-pairing-fault scan-flush scan-flush-fault early route-check-fault
 
 model-test:
 	python3 -m pytest model -q
@@ -21,6 +21,14 @@ function:
 
 early: $(FLOW_OUT)/5_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_global_place.odb --out build/ci/early
+
+.PHONY: route-check-fault
+# The check that stops the detailed-routing and repair stages on routing violations, judged on planted
+# router logs (tests/faults/route_violations.tcl)
+route-check-fault:
+	@mkdir -p build
+	openroad -no_init -exit tests/faults/route_violations.tcl 2>&1 | tee build/route_check_fault.log
+	grep -q "^ROUTE CHECK FAULTS PASS" build/route_check_fault.log
 
 .PHONY: xcheck xcheck-fault
 

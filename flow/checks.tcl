@@ -57,3 +57,17 @@ proc check_legal {} {
   check_macros
   check_placement -verbose
 }
+
+# Violations that the detailed router left, read from its own log of the route (its last count). A log
+# with no count fails, and so does any violation left.
+proc check_route_violations {log} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {![llength $counts]} {
+    error "the detailed router printed no violation count"
+  }
+  set violations [lindex $counts end]
+  puts "Detailed routing violations left: $violations"
+  if {$violations != 0} {
+    error "the detailed router left $violations violations"
+  }
+}

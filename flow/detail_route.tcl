@@ -21,7 +21,9 @@ global_connect
 puts "Antenna violations on the global route after repair: [check_antennas]"
 
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1 -output_drc $out/reports/route_drc.rpt]
+utl::teeStringBegin
 detailed_route {*}$route_args
+set route_log [utl::teeStringEnd]
 write_db $out/9_detail_route_first.odb
 
 # What the routed wires still break could be repaired in rounds, each with its own reroute. On run
@@ -50,9 +52,12 @@ foreach net [$block getNets] {
     }
   }
 }
-# The database is already written, so a failure here leaves it for inspection.
+# The database is already written, so a failure here leaves it for inspection. On run route-04 the
+# router stood at 17 violations from its 35th iteration on; a route with any violation left stops here
+# rather than go on to the repair stage and sign-off.
 if {$open_nets} {
   error "$open_nets nets have no routed wire"
 }
+check_route_violations $route_log
 check_supplies
 report_design_area

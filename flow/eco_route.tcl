@@ -63,14 +63,7 @@ if {$failed} {
   write_db $out/$route_in.odb
   exit 3
 }
-set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-if {![llength $counts]} {
-  error "the ECO route printed no violation count"
-}
-set violations [lindex $counts end]
-if {$violations != 0} {
-  error "the ECO route ends with $violations violations"
-}
+check_route_violations $route_log
 set antenna_violations [check_antennas -report_file $out/reports/eco_antenna.rpt]
 puts "Antenna violations after the ECO route: $antenna_violations"
 global_connect

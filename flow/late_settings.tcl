@@ -22,9 +22,12 @@ set route_cap_margin 20
 
 # Antenna repair on the global route. With a margin of 30% the repair left 1 net on the global route
 # and the detailed route 98 (run route-03), whose met3 runs came out longer than the global route's.
+# A margin of 50% (run route-04) placed 11,333 diodes against 7,428, and the detailed route then stood
+# at 17 violations from its 35th iteration on, where route-03's had converged in 21, so the margin is
+# 30% again.
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-set antenna_ratio_margin 50
+set antenna_ratio_margin 30
 
 # Detailed routing: its own thread count, pinned, since the router's result follows it.
 set route_threads 12

@@ -119,13 +119,21 @@ Detailed routing
 
 The antenna repair on the global route, at a ratio margin of 50%, placed 11,333 diodes and 1,013
 jumpers in five rounds and left 2 violations (route-03: 7,428 diodes at 30%). The detailed router
-then needed more than 36 iterations: it stood at 400 to 550 violations from the 11th iteration to the
-18th, each late iteration on about one core for up to 15 minutes, and came down only after its
-widest rip-ups. A copy of the global-route database routed at a margin of 30% placed 5,895 diodes and
-started at 71,037 violations (73,978 here); it was stopped after its first iteration to leave the
-machine to this run, so it does not show whether 30% routes faster here.
+then stood at 400 to 550 violations from its 11th iteration to its 18th, each late iteration on
+about one core for up to 15 minutes, came down after its widest rip-ups, and stood at 17 (shorts and
+one spacing, on met1 and met2) from its 35th iteration to at least its 45th, two hours and twenty
+minutes into the stage. Route-03's detailed route converged in 21 iterations and 58 minutes. The
+diodes are one candidate cause, and the clock nets that now follow their empty-grid route through
+congested gcells are another; neither is shown yet. A copy of the global-route database routed at a
+margin of 30% placed 5,895 diodes and started at 71,037 violations (73,978 here); it was stopped after
+its first iteration to leave the machine to this run. The flow's margin is 30% again.
 
-The run had not left detailed routing when this record was committed (37 iterations, 17 violations
-left), so it has no repair-stage, sign-off, view or own-check result yet, and the figures of every
-check in the README and in ``signoff/pending`` are still those of run route-03.
+The run had not left detailed routing when this record was committed, so it has no repair-stage,
+sign-off, view or own-check result, and the figures of every check in the README and in
+``signoff/pending`` are still those of run route-03. This run's detailed-routing stage fails only
+on unrouted nets, so if its router ends with violations the stage goes on, the repair stage's reroute
+may or may not clear them, and sign-off's DRC check would find any left. The flow's detailed-routing
+stage now fails on any violation that its router leaves, after writing its database, and the repair
+stage's reroute already did; ``make route-check-fault`` (in CI) shows the check failing on planted
+router logs.
 
