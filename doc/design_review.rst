@@ -112,7 +112,10 @@ wait for their stage of the flow.
        macro clock pins included, and the configuration flops. The sign-off hold check at ff.
      - fixed in the RTL. Routed (run route-03): skew 1.061 ns at ss, 0.684 ns at tt, 0.451 ns at
        ff, the same with the configuration flops, and hold met at every corner (+0.038 ns at ff).
-       The ss limit is still missed, and :doc:`floorplan` gives what is known of the late sinks
+       The ss limit is still missed. Its cause is found: the global router sent one level-5 clock
+       net 3.6 mm round bank 1, and its 209 sinks are the late ones. The flow now routes such clock
+       nets again on an empty grid (:doc:`floorplan`); run route-04's global route spans 2.857 to
+       3.234 ns at ss before the derate, and that run has not reached sign-off
    * - R8
      - Four macros in row B are 2,325.8 um wide. With 40 um halos they need 2,645.8 um against a
        core of 2,595 um, and a symmetric row left a trunk gap of 30 um.
