@@ -15,7 +15,8 @@ stands, is full to its mouth. It was made with ``flow/picture.tcl`` (``PICTURE_C
 Causes found on run route-03, and what this run changes
 -------------------------------------------------------
 
-Each cause below was read on route-03's databases, and each fix was tried on them before this run.
+Each cause below was read on route-03's databases, and each fix but the antenna margin was tried on
+them, up to the stage it changes, before this run.
 
 * **Late clock sinks.** The 209 latest ``core_clk`` sinks (3.7 to 3.85 ns at ss, against about 3.3
   for the rest) all hang below one level-5 inverter, ``clkinv_5_14_0_clk_dp``, whose net came to
