@@ -6,14 +6,18 @@ set ::clock_tree_built 1
 set checkpoint 9_detail_route
 source flow/open_corners.tcl
 # Rounds of antenna repair on the routed wires, at most (below)
-set eco_antenna_rounds 2
+set eco_antenna_rounds 3
 # Setup slack that routing the repair's edits costs, on top of eco_setup_margin. The edited nets are
 # timed on placement estimates while the repair runs. On route-03's database the worst path, which the
 # repair did not target (+0.065 ns), went to -0.018 ns once the edits were routed: its clock was the
 # same to the picosecond, and nets that it shares with repaired paths were rebuffered (a buf_16 now
 # drives 38 loads), so its rising edge came 0.242 ns later.
 set eco_route_setup_loss 0.1
+# Buffer put beside an SRAM pin whose net breaks an antenna rule or loads the macro's output near its
+# limit (flow/eco_macro_pins.tcl)
+set macro_pin_buffer sky130_fd_sc_hd__buf_4
 source flow/checks.tcl
+source flow/eco_macro_pins.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
@@ -53,9 +57,30 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Buffers beside SRAM pins (flow/eco_macro_pins.tcl): inputs whose routed net breaks an antenna rule
+# at the pin, and outputs loaded above (100 - eco_cap_margin)% of the limit on the extracted wires.
+# They go in ahead of the repairs, which then time the paths through them, and are kept from the
+# repairs' buffer removal.
+set antenna_count [check_antennas -report_file $out/reports/9_detail_route_antenna.rpt]
+set macro_inputs [antenna_macro_pins $out/reports/9_detail_route_antenna.rpt $antenna_count]
+set macro_outputs [loaded_macro_outputs $out/kit $eco_cap_margin]
+set macro_buffers {}
+foreach iterm [concat $macro_inputs $macro_outputs] {
+  set inst [buffer_macro_pin $iterm $macro_pin_buffer macro_pin_buffer]
+  puts "ECO: [$inst getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lappend macro_buffers $inst
+  $inst setDoNotTouch 1
+}
+puts "ECO: $antenna_count nets break an antenna rule on the detailed route; buffers beside\
+  [llength $macro_inputs] SRAM inputs among them and beside [llength $macro_outputs] SRAM outputs"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all -setup_margin [expr {$eco_setup_margin + $eco_route_setup_loss}]
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst $macro_buffers {
+  $inst setDoNotTouch 0
+}
 
 detailed_placement
 check_placement
@@ -176,9 +201,11 @@ if {$applied} {
 # over the rule after detailed routing on run route-03 (101 after its repair stage), 87 of them with no
 # diode; on that database one round left 11 and two rounds 5. The five run on met4 to a pin of small
 # gate area (four SRAM inputs at 0.06 um2), where the side-area ratio that diodes allow stops at 11,600
-# and the wires stand at up to 17,915, so a third round only added 11 diodes more to each. A round
-# whose route fails is dropped, and the route before it passes on. Timing after the rounds is the
-# final stage's.
+# and the wires stand at up to 17,915, so a third round only added 11 diodes more to each. Such nets
+# now get a buffer beside the pin (above). On run route-06, two rounds took 89 nets to 23 and then 13,
+# three of them at flop inputs within 10% of the ratio that their diodes allow, so a third round is
+# allowed. A round whose route fails is dropped, and the route before it passes on. Timing after the
+# rounds is the final stage's.
 set current 9_eco_timing
 for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   set ::env(ANTENNA_IN) $current
