@@ -13,9 +13,6 @@ set eco_antenna_rounds 3
 # same to the picosecond, and nets that it shares with repaired paths were rebuffered (a buf_16 now
 # drives 38 loads), so its rising edge came 0.242 ns later.
 set eco_route_setup_loss 0.1
-# Buffer put beside an SRAM pin whose net breaks an antenna rule or loads the macro's output near its
-# limit (flow/eco_macro_pins.tcl)
-set macro_pin_buffer sky130_fd_sc_hd__buf_4
 source flow/checks.tcl
 source flow/eco_macro_pins.tcl
 set block [ord::get_db_block]

@@ -12,6 +12,9 @@
 #   repaired and inserted nothing, and sign-off measured 27.68 fF on the final layout. A buffer
 #   beside the pin takes the long wire off the macro's output.
 
+# The buffer put beside such a pin
+set macro_pin_buffer sky130_fd_sc_hd__buf_4
+
 # Instances whose master is a block (the SRAMs)
 proc macro_insts {} {
   set found {}
