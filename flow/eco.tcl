@@ -3,7 +3,8 @@
 # extraction finds, so the routed wires are extracted as sign-off extracts them and repaired once more.
 # Only the edited cells move, and only their nets are routed again.
 set ::clock_tree_built 1
-set checkpoint 9_detail_route
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set checkpoint [expr {$eco_round == 1 ? "9_detail_route" : "9_eco_timing"}]
 source flow/open_corners.tcl
 # Rounds of antenna repair on the routed wires, at most (below)
 set eco_antenna_rounds 3
@@ -13,6 +14,11 @@ set eco_antenna_rounds 3
 # same to the picosecond, and nets that it shares with repaired paths were rebuffered (a buf_16 now
 # drives 38 loads), so its rising edge came 0.242 ns later.
 set eco_route_setup_loss 0.1
+# Timing rounds, at most. A round whose routed edits leave a setup or hold miss on the extracted wires
+# starts the next in a session of its own, on its routed database and extraction. On route-07's
+# detailed route with the repair of d8df6ba, the first round's estimate of +0.151 ns came to -0.057 ns
+# once routed, on the same wire-buffer chain to bank 0 that route-06 had closed at +0.214 ns.
+set eco_timing_rounds 3
 source flow/checks.tcl
 source flow/eco_macro_pins.tcl
 set block [ord::get_db_block]
@@ -44,7 +50,16 @@ proc report_state {title} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-read_extraction 9_detail_route 9_eco_before
+# A later round starts from the extraction that the round before it made of the same database.
+if {$eco_round == 1} {
+  read_extraction $checkpoint 9_eco_before
+} else {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$::env(ECO_SPEF)_$corner.spef
+  }
+}
+puts "ECO: timing round $eco_round from $checkpoint"
 report_state "Before the repair"
 
 # Cells as they stand, to find what the repair changes
@@ -59,9 +74,15 @@ global_route -start_incremental
 # at the pin, and outputs loaded above (100 - eco_cap_margin)% of the limit on the extracted wires.
 # They go in ahead of the repairs, which then time the paths through them, and are kept from the
 # repairs' buffer removal.
-set antenna_count [check_antennas -report_file $out/reports/9_detail_route_antenna.rpt]
-set macro_inputs [antenna_macro_pins $out/reports/9_detail_route_antenna.rpt $antenna_count]
-set macro_outputs [loaded_macro_outputs $out/kit $eco_cap_margin]
+set macro_inputs {}
+set macro_outputs {}
+if {$eco_round == 1} {
+  set antenna_count [check_antennas -report_file $out/reports/9_detail_route_antenna.rpt]
+  set macro_inputs [antenna_macro_pins $out/reports/9_detail_route_antenna.rpt $antenna_count]
+  set macro_outputs [loaded_macro_outputs $out/kit $eco_cap_margin]
+  puts "ECO: $antenna_count nets break an antenna rule on the detailed route; buffers beside\
+    [llength $macro_inputs] SRAM inputs among them and beside [llength $macro_outputs] SRAM outputs"
+}
 set macro_buffers {}
 foreach iterm [concat $macro_inputs $macro_outputs] {
   set inst [buffer_macro_pin $iterm $macro_pin_buffer macro_pin_buffer]
@@ -69,8 +90,6 @@ foreach iterm [concat $macro_inputs $macro_outputs] {
   lappend macro_buffers $inst
   $inst setDoNotTouch 1
 }
-puts "ECO: $antenna_count nets break an antenna rule on the detailed route; buffers beside\
-  [llength $macro_inputs] SRAM inputs among them and beside [llength $macro_outputs] SRAM outputs"
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all -setup_margin [expr {$eco_setup_margin + $eco_route_setup_loss}]
@@ -182,15 +201,27 @@ if {[dict size $nets]} {
     puts "ECO NOT APPLIED: the reroute of the repair failed, so the detailed route passes on unchanged"
   }
 }
+set after_name [expr {$eco_round == 1 ? "9_eco_after" : "9_eco_round${eco_round}_after"}]
 if {$applied} {
   # The routed database holds this session's netlist, so the extraction of its wires times it here.
   file copy -force $out/9_eco_routed.odb $out/9_eco_timing.odb
-  read_extraction 9_eco_timing 9_eco_after
+  read_extraction 9_eco_timing $after_name
   report_state "After the repair"
-} else {
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "ECO: timing round %d ends at setup %.3f ns, hold %.3f ns" $eco_round $setup_after $hold_after]
+  if {($setup_after < 0 || $hold_after < 0) && $eco_round < $eco_timing_rounds} {
+    set ::env(ECO_ROUND) [expr {$eco_round + 1}]
+    set ::env(ECO_SPEF) $after_name
+    exec openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+  }
+} elseif {$checkpoint ne "9_eco_timing"} {
   # The netlist in this session holds the edits that were not routed, so no timing of it against the
   # unchanged route is valid (STA-1651): the report before the repair describes the route passed on.
-  file copy -force $out/9_detail_route.odb $out/9_eco_timing.odb
+  file copy -force $out/$checkpoint.odb $out/9_eco_timing.odb
+}
+if {$eco_round > 1} {
+  exit
 }
 
 # Antennas on the routed wires: rounds of diodes, each repaired in a session of its own
