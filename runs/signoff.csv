@@ -1,16 +1,16 @@
 name,figure,value
 karisimbi_eq,bench_block_cycles,775
 karisimbi_eq,bench_cycles,72581
-karisimbi_eq,cell_area_um2,861738
+karisimbi_eq,cell_area_um2,861548
 karisimbi_eq,core_area_um2,5.26521e+06
 karisimbi_eq,die_area_um2,5.3879e+06
 karisimbi_eq,excepted_endpoints,602
 karisimbi_eq,exceptions,15
-karisimbi_eq,hold_slack_ns,0.033703
+karisimbi_eq,hold_slack_ns,0.035626
 karisimbi_eq,max_delays_ns,10
 karisimbi_eq,period_ns,13.333
-karisimbi_eq,power_mw,153.64
-karisimbi_eq,setup_slack_ns,0.201137
+karisimbi_eq,power_mw,153.653
+karisimbi_eq,setup_slack_ns,0.208178
 karisimbi_eq,synth_cells,80647
 karisimbi_eq,timed_endpoints,37008
-karisimbi_eq,wire_length_um,4.23812e+06
+karisimbi_eq,wire_length_um,4.23981e+06
