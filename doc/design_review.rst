@@ -117,10 +117,10 @@ wait for their stage of the flow.
        nets again on an empty grid (:doc:`floorplan`). Routed (run route-05, without the repair
        stage): ``make clock-check`` passes, core insertion 3.401 ns at ss, skew 0.387 / 0.236 /
        0.195 ns and with the configuration flops 0.591 / 0.293 / 0.196 ns at ss / tt / ff, and
-       clock-pin slew at tt 133.9 ps in sign-off's clocks check. Run route-06 (the flow of ba4b722 on route-05's tree, with the repair stage):
-       core insertion 3.397 ns at ss, skew 0.380 / 0.248 / 0.205 ns, with the configuration flops
-       0.582 / 0.291 / 0.205 ns, clock-pin slew at tt 138 ps, and hold met at every corner
-       (+0.034 ns at ff); a clean ``make signoff`` of that flow has not yet ended
+       clock-pin slew at tt 133.9 ps in sign-off's clocks check. Run route-08 (``make signoff``
+       from a clean checkout, the release run): ``make clock-check`` passes, core insertion
+       3.397 ns at ss, skew 0.380 / 0.244 / 0.203 ns, with the configuration flops 0.582 / 0.291 /
+       0.203 ns, clock-pin slew at tt 138.7 ps, and hold met at every corner (+0.036 ns at ff)
    * - R8
      - Four macros in row B are 2,325.8 um wide. With 40 um halos they need 2,645.8 um against a
        core of 2,595 um, and a symmetric row left a trunk gap of 30 um.
@@ -130,7 +130,7 @@ wait for their stage of the flow.
      - ``make check-floorplan`` in CI, with every macro channel inside the core and apart
        and the trunk gap at least 80 um. Global route with no overflow.
      - fixed in the floorplan. The check passes after global placement in CI, and global route
-       had no overflow in runs cts-02, route-01, route-02 and route-03
+       had no overflow in runs cts-02 and route-01 to route-08
    * - R9
      - Port 1's address is split between the east edge and the east end of the south edge, and
        port 0's read data is on the south edge. The port-0 read of ``u_overlap`` in phase A
@@ -143,8 +143,9 @@ wait for their stage of the flow.
        STA at ss on every path from read data to its capture flop.
      - fixed in the RTL and the floorplan. The check passes after global placement in CI, and the
        sign-off slack check on run route-03 meets every read path at ss (setup +0.065 ns at worst in
-       the block, an estimate on SRAM paths). Four read pins are still 1.8 to 3.4 fF over their load
-       limit (open in ``signoff/pending``)
+       the block, an estimate on SRAM paths). Run route-08 meets every read path at ss (setup
+       +0.208 ns at worst in the block) and every read pin's load (23.93 fF at worst against
+       27.56 fF), with a buffer beside the one read pin that route-06 left 0.12 fF over its limit
    * - C1
      - ``fec_rst_n`` is asserted with nine symbols in the output FIFO while symbol 40 is on
        offer. If that reset cleared the FEC side pointer, the FIFO would offer its old entries

@@ -222,27 +222,49 @@ Four steps after the tree builder come from the misses of run route-03:
   cells, and ``cfg_clk`` kept its five.
 * ``fe_clk`` and ``fec_clk`` have trees of their own and are not balanced against the core.
 
-Latency on the routed database of run route-03, as ``make clock-check`` reports it: the late arrival
+Latency on the final database of run route-08, as ``make clock-check`` reports it: the late arrival
 at each sink with the derates, parasitics extracted with the kit's maximum, nominal and minimum rules
-at ss, tt and ff, macro clock pins counted.
+at ss, tt and ff, macro clock pins counted. Run route-03, before the four steps above, had core
+latencies of 2.785 to 3.845 ns at ss and a skew of 1.061 ns.
 
 ==========================  ======  ===================  ======  ===================  ======
 clock                       sinks   latency at ss        skew    latency at ff        skew
 ==========================  ======  ===================  ======  ===================  ======
-core_clk                    8,013   2.785 to 3.845 ns    1.061   1.070 to 1.521 ns    0.451
-cfg_clk                     167     3.043 to 3.424 ns    0.382   1.115 to 1.280 ns    0.166
-core_clk with cfg_clk                                    1.061                        0.451
-fe_clk                      436     2.068 to 2.190 ns    0.121   0.783 to 0.837 ns    0.054
-fec_clk                     50      1.316 to 1.468 ns    0.152   0.505 to 0.573 ns    0.068
+core_clk                    8,013   3.016 to 3.397 ns    0.380   1.109 to 1.312 ns    0.203
+cfg_clk                     167     3.043 to 3.598 ns    0.555   1.116 to 1.305 ns    0.189
+core_clk with cfg_clk                                    0.582                        0.203
+fe_clk                      436     2.131 to 2.243 ns    0.111   0.807 to 0.861 ns    0.053
+fec_clk                     50      1.462 to 1.533 ns    0.071   0.554 to 0.587 ns    0.033
 ==========================  ======  ===================  ======  ===================  ======
 
 The datapath tree has the gate, the trunk driver, six inverter levels and the leaf between the pin
-and a flop, and its mean arrival at ss is 3.005 ns, within the budget of 3.2 ns that
-:doc:`specification` gave before the ``core_clk`` port driver (3.43 ns with it). The latest sinks miss the 3.5 ns limit, and the skew misses 0.7 ns at ss
-(0.684 ns at tt). The worst clock slew, 0.945 ns at ss, is at the far pins of the detoured level-5
-net described above, and its 209 sinks are the late ones; run route-04's record gives the tree on its
-global route with the fixes (core 2.857 to 3.234 ns at ss before the derate). Clock-pin slew at tt is
-under 150 ps on all but 50 of 8,650 pins, the worst (362 ps) on the configuration tree's reset
-synchronizer, one of the wide leaves above. In route-03 ``fe_clk``, ``fec_clk`` and ``cfg_clk`` had a
-``clkbuf_16`` at their pins, and the flow now puts one at ``core_clk`` too. The tree is built without wide-wire rules, so the trunk is routed on
-met3 and met4 at the default width.
+and a flop. Its mean arrival at ss is 3.208 ns with the ``core_clk`` port driver, within the budget
+of 3.43 ns that :doc:`specification` gives with that driver, and the latest sink is at 3.397 ns,
+within the 3.5 ns limit. At tt the core skew is 0.244 ns and 0.291 ns with the
+configuration flops. Clock-pin slew at tt is 138.7 ps on the worst of 8,650 pins in sign-off's clocks
+check. The worst slew on any pin of the trees is 0.609 ns at ss, at the input of a ``cfg_clk``
+buffer. The tree is built without wide-wire rules, so the trunk is routed on met3 and met4 at the
+default width.
+
+SRAM pins after routing
+-----------------------
+
+An SRAM input pin has a gate area of only 0.06 um2, which the flow writes into its run-time copy of
+the macro's LEF because the kit's abstract gives none. A few hundred um of met3 or met4 that ends at
+such a pin breaks the side-area antenna rule by more than diodes can repair, since diodes raise the
+allowed ratio to 11,600 at most. The repair stage therefore puts a ``buf_4`` beside each SRAM input
+whose routed net breaks the rule at the pin, and the long wire then ends at the buffer's input
+(0.2475 um2), where a diode or two suffice. It does this on the detailed route and again in each round
+of diodes, because the reroute of the repaired nets and their neighbours gives other SRAM inputs new
+long runs.
+
+The same buffer goes beside an SRAM read-data pin whose extracted load is above 90% of the macro's
+limit of 27.56 fF. ``repair_design`` reports such a net on the extracted wires but sizes its buffering
+on its own wire estimate, which sees no violation, so without this step sign-off found
+``u_engine.u_bank1.u_sram/dout1[20]`` at 27.68 fF in run route-06.
+
+In run route-08 the repair stage put 20 such buffers: 15 at SRAM inputs on the detailed route, two
+more in each of the first two antenna rounds, and one at ``dout1[20]``. The rounds left no net over
+the rule (route-06: 13), the worst read pin load was 23.93 fF at ss, and the worst setup slack at ss
+through the buffers, on the flow's final extraction, was +3.936 ns on the read of ``dout1[20]`` and
++8.607 ns through an input buffer (estimates, since those paths rest on the SRAMs' typical view).

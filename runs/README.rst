@@ -110,6 +110,24 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations, DRC and LVS pass
      - 80,647 synthesized, 2739.76 x 1966.56 um
+   * - :doc:`route-07 <route-07/record>`
+     - 59e58b5 (flow of ba4b722), ad764db (RTL); clean checkout
+     - repair stage, stopped at the end of the session; its detailed route served the repair-stage trials
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router violations
+     - 80,647 synthesized, 2739.76 x 1966.56 um
+   * - :doc:`route-08 <route-08/record>`
+     - 9d5b25d to the detailed route, 33c500a from the repair stage on, ad764db (RTL); clean checkout, release run
+     - sign-off: SIGNOFF OPEN, open rtl (tool); with the release bars SIGNOFF FAIL on rtl and on a routing check killed for memory
+     - +0.208
+     - 0.000
+     - +0.036 at ff
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 80,647 synthesized, 2739.76 x 1966.56 um
 
 .. toctree::
    :hidden:
@@ -124,3 +142,5 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    route-04/record
    route-05/record
    route-06/record
+   route-07/record
+   route-08/record
