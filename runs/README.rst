@@ -121,7 +121,7 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 80,647 synthesized, 2739.76 x 1966.56 um
    * - :doc:`route-08 <route-08/record>`
      - 9d5b25d to the detailed route, 33c500a from the repair stage on, ad764db (RTL); clean checkout, release run
-     - sign-off: SIGNOFF OPEN, open rtl (tool); with the release bars SIGNOFF FAIL on rtl and on a routing check killed for memory
+     - sign-off: SIGNOFF OPEN, open rtl (tool); with the release bars SIGNOFF FAIL on rtl alone (the first release step also on a routing check killed for memory)
      - +0.208
      - 0.000
      - +0.036 at ff

@@ -82,8 +82,11 @@ shared the 47 GB. The same database was signed off once more without the release
 
     SIGNOFF OPEN karisimbi_eq (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
 
-The release sign-off step was started again, alone on the same database (``--out
-build/signoff_release``, ``-j 3``), and its result is not recorded here.
+The release sign-off step was then run again alone on the same database (``signoff run
+signoff/karisimbi_eq.toml --release -j 3 --out build/signoff_release``, 50 minutes, beside the
+views and own checks), and ended::
+
+    SIGNOFF FAIL karisimbi_eq (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
 
 ==========================  ==============  ==============  ==============
 figure                      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
