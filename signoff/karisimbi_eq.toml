@@ -29,6 +29,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# Synthesis drops the half-copy queue's eight constant-zero lanes (bits 3:0 and 19:16 of each word) and
+# numbers the other 24 bits from 0, so the queue's register names no longer match the RTL's bits.
+# Listed here, the queue is compared through what it feeds (the bank write registers and SRAM inputs),
+# and make rtl-pairing proves its bits equal to the RTL's, paired by function.
+[[retimed]]
+registers = ["u_engine.u_half_copy.queue_data"]
+reason = "synthesis removes the half-copy queue's eight constant-zero lanes and renumbers its other 24 bits, so its register names do not follow the RTL's bits"
+
 # Register access
 [[allow]]
 what = "constant_output"
