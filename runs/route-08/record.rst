@@ -125,8 +125,26 @@ check                     result
 ``make rtl-pairing``      PASS 226 of 226 points (fault: 4 points unproven)
 ========================  ========================================================================
 
+Sign-off with the queue listed as moved
+---------------------------------------
+
+The rtl check paired the half-copy queue's bits by name, although synthesis drops the queue's
+constant lanes and renumbers the other bits (``tests/equiv/README.rst``). Commit 81d7117 lists the
+queue under ``[[retimed]]`` in the sign-off configuration and empties the pending list. On this
+run's final database, ``signoff run signoff/karisimbi_eq.toml --only rtl`` then passed 7 of 7 items:
+8,624 of 8,963 registers proved, 339 points (the twiddle half products and ten DFE step-word bits)
+on 64 random runs of 20,000 cycles with no difference. The same check without the setting, run again
+by signoff 1.6d, still reports the 192 registers. With the fault of ``make rtl-pairing-fault`` (ring
+bit 0 inverted into the queue) applied to ``rtl/``, the check with the setting fails in its random
+runs (``u_engine.u_bank0..3.rw_wdata[4]`` differ in cycle 764), so the setting does not hide a fault
+in the queue. The whole sign-off run with this configuration (``-j 3``, 38 minutes, beside another
+run's flow) ended::
+
+    SIGNOFF PASS karisimbi_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 What was not done
 -----------------
 
 * The run was not one make invocation (above).
-* The rtl check's register pairing stays open as a fault of the check.
+* Its own sign-off step used the configuration of 33c500a, with the rtl row open, so the release
+  step did not pass. The SIGNOFF PASS above comes from a later configuration on the same database.
