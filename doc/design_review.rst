@@ -120,7 +120,9 @@ wait for their stage of the flow.
        clock-pin slew at tt 133.9 ps in sign-off's clocks check. Run route-08 (``make signoff``
        from a clean checkout, the release run): ``make clock-check`` passes, core insertion
        3.397 ns at ss, skew 0.380 / 0.244 / 0.203 ns, with the configuration flops 0.582 / 0.291 /
-       0.203 ns, clock-pin slew at tt 138.7 ps, and hold met at every corner (+0.036 ns at ff)
+       0.203 ns, clock-pin slew at tt 138.7 ps, and hold met at every corner (+0.036 ns at ff).
+       Run route-09 (one ``make signoff`` of 81d7117 from a clean checkout, SIGNOFF PASS) rebuilt
+       route-08's databases to the bit and gives the same figures
    * - R8
      - Four macros in row B are 2,325.8 um wide. With 40 um halos they need 2,645.8 um against a
        core of 2,595 um, and a symmetric row left a trunk gap of 30 um.
@@ -130,7 +132,8 @@ wait for their stage of the flow.
      - ``make check-floorplan`` in CI, with every macro channel inside the core and apart
        and the trunk gap at least 80 um. Global route with no overflow.
      - fixed in the floorplan. The check passes after global placement in CI, and global route
-       had no overflow in runs cts-02 and route-01 to route-08
+       had no overflow in runs cts-02 and route-01 to route-09. Run route-09 passes sign-off's
+       placement, macros and routing checks
    * - R9
      - Port 1's address is split between the east edge and the east end of the south edge, and
        port 0's read data is on the south edge. The port-0 read of ``u_overlap`` in phase A
@@ -145,7 +148,8 @@ wait for their stage of the flow.
        sign-off slack check on run route-03 meets every read path at ss (setup +0.065 ns at worst in
        the block, an estimate on SRAM paths). Run route-08 meets every read path at ss (setup
        +0.208 ns at worst in the block) and every read pin's load (23.93 fF at worst against
-       27.56 fF), with a buffer beside the one read pin that route-06 left 0.12 fF over its limit
+       27.56 fF), with a buffer beside the one read pin that route-06 left 0.12 fF over its limit.
+       Run route-09 gives the same figures on the same database
    * - C1
      - ``fec_rst_n`` is asserted with nine symbols in the output FIFO while symbol 40 is on
        offer. If that reset cleared the FEC side pointer, the FIFO would offer its old entries

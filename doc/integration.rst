@@ -54,7 +54,7 @@ steps, with their lengths in cycles of the clock named in each step. Edges are c
 :doc:`clocking_resets`.
 
 Each step names the testbench runs (``+test=NAME``, described in ``tb/README.rst``) that check it.
-In run route-08, the release run, all twelve runs, ``test=stop_fe`` with the power-up with stopped
+In run route-09, the run of release 1.1, all twelve runs, ``test=stop_fe`` with the power-up with stopped
 clocks and the stop with every clock halted, passed on the RTL (the sign-off bench check, 18 of 18
 items) and on the synthesized and final netlists from three random starts and from all ones (its
 gatesim check, 24 of 24 items). Each figure
@@ -150,7 +150,7 @@ the number of samples in it.
 Through the stop the block keeps its coefficients, loop state, macro contents, FIFO contents and
 register fields, and STATUS reads stopped while ``cfg_clk`` runs. With every clock still running,
 standard-cell power in the stopped state is 2.26% of full load (``make power-ratio``, run
-route-08), against the limit of 15%. Stopping ``core_clk`` and ``cfg_clk`` is therefore allowed
+route-09), against the limit of 15%. Stopping ``core_clk`` and ``cfg_clk`` is therefore allowed
 but not needed.
 
 In run route-01 the acknowledge came 5 cycles after an idle request (``test=axil``) and 299 to 706
@@ -460,7 +460,7 @@ database, at each corner. The ports are chosen from the ss model. For each clock
 with the largest setup and hold and the outputs with the slowest and fastest clock-to-output, among
 all ports and among the functional ones. Both sides are timed with the func clocks and case analysis
 alone, with a zero delay on each chosen port and the constraints' output load, and with no derate,
-uncertainty, driver or port budget. In run route-08, the release run, the largest difference was
+uncertainty, driver or port budget. In run route-09, the run of release 1.1, the largest difference was
 0.000 ns at ss and ff and 0.001 ns at tt over 54 arcs (0.003 ns in run route-01).
 
 The SRAMs have only a typical view, which serves every corner, and the constraints derate their

@@ -121,12 +121,21 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 80,647 synthesized, 2739.76 x 1966.56 um
    * - :doc:`route-08 <route-08/record>`
      - 9d5b25d to the detailed route, 33c500a from the repair stage on, ad764db (RTL); clean checkout, release run
-     - sign-off: SIGNOFF OPEN, open rtl (tool); with the release bars SIGNOFF FAIL on rtl alone (the first release step also on a routing check killed for memory)
+     - sign-off: SIGNOFF OPEN, open rtl (tool); with the release bars SIGNOFF FAIL on rtl alone (the first release step also on a routing check killed for memory); with the configuration of 81d7117, SIGNOFF PASS
      - +0.208
      - 0.000
      - +0.036 at ff
      - 0
      - 0 router violations, DRC and LVS pass
+     - 80,647 synthesized, 2739.76 x 1966.56 um
+   * - :doc:`route-09 <route-09/record>`
+     - 81d7117 (flow of 33c500a), ad764db (RTL); clean checkout, one make invocation
+     - GDS, sign-off: SIGNOFF PASS, also with the release bars; views and own checks pass
+     - +0.208
+     - 0.000
+     - +0.036 at ff
+     - 0
+     - 0 router violations, DRC and LVS pass, no antenna net
      - 80,647 synthesized, 2739.76 x 1966.56 um
 
 .. toctree::
@@ -144,3 +153,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    route-06/record
    route-07/record
    route-08/record
+   route-09/record
