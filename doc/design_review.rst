@@ -10,9 +10,14 @@ are further failing cases against the reset and restart rules, each with the rul
 prevents it.
 
 Bench runs are named by their ``+test`` plusarg, model tests by their name in
-``model/test_model.py`` (run by ``make model-test``), and flow checks by their make target. The status column records the
-last runs. Every bench run and every model test passes on the present RTL, and the layout checks
-wait for their stage of the flow.
+``model/test_model.py`` (run by ``make model-test``), and flow checks by their make target. The
+status column gives the results of run route-09, one ``make signoff`` of commit 81d7117 (release
+1.1) from a clean checkout, which ended in SIGNOFF PASS. A bench run that passes there passed on
+the RTL and, in sign-off's gate-level check, on the synthesized and on the final netlist, without
+cell delays, from three random starts and from all ones (12 of 12 runs on each). The four-state
+reset run (``make xcheck``), ``make clock-check`` and sign-off's timing and layout checks also ran
+and passed in route-09. The model tests and ``make check-floorplan`` belong to ``make ci`` and not
+to ``make signoff``, so route-09 gives no result for them.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +39,7 @@ wait for their stage of the flow.
      - ``test=stop_fe``. It halts ``fe_clk`` 60 samples into block 10, raises ``pm_stop_req``,
        expects the acknowledge within a slot and the synchronization, restarts and compares
        with the model.
-     - fixed in the RTL, run passes
+     - fixed in the RTL, run passes in route-09
    * - R2
      - Phase B sent 64 symbols in 256 cycles into a 16-entry FIFO and could not wait, because
        phases C and D use every bank port. With ``sym_ready`` low for 1 us, symbols 61 to 63
@@ -49,7 +54,8 @@ wait for their stage of the flow.
        output and then runs it at 11% and 50% duty. ``test=stop_fec`` stops ``fec_clk`` in a
        block's output under a stop request. ``test=throughput`` measures ``block_cycles``
        with ``sym_ready`` high.
-     - fixed in the RTL, runs pass
+     - fixed in the RTL, runs pass in route-09, where ``test=throughput`` measures 775 cycles a
+       block (840 at most)
    * - R3
      - A core reset cleared both FIFO pointers and lost up to nine accepted samples, and moved
        ``fe_tready`` and ``sym_valid`` off their clock edges. A front-end reset just before an
@@ -66,7 +72,7 @@ wait for their stage of the flow.
        part full, and ``test=reset_overlap`` holds the core reset across a front-end reset. Every
        completed handshake must reach the model once, and the bench checks that ``fe_tready``
        and ``sym_valid`` move only on their own edges.
-     - fixed in the RTL, runs pass
+     - fixed in the RTL, runs pass in route-09
    * - R4
      - ``cfg_rst_n`` cleared a step size asynchronously inside the core's setup window. A change
        from 0x00FF to 0x0100 could be captured as 0x01FF, and two units could see different mode
@@ -77,7 +83,7 @@ wait for their stage of the flow.
      - ``test=cfg_reset``, configuration resets inside slots at several lengths, and the
        ``retune`` case, where a configuration reset in mid-stream returns changed fields to
        their defaults and the model takes them from the next slot.
-     - fixed in the RTL, run passes
+     - fixed in the RTL, run passes in route-09 (``retune`` is the last case of ``test=cfg_reset``)
    * - R5
      - Slot 0 sent 64 symbols made from unwritten bank words and applied a gradient from
        unwritten spectra and error areas. In a four-state run every later symbol was unknown.
@@ -89,7 +95,11 @@ wait for their stage of the flow.
        ``test=reset_min`` and ``test=stop_fec`` reset the core in mid-traffic, at minimum length
        and while stopped, and check the restarted stream and the first symbol's time. Gate-level
        runs with the macros preloaded at random.
-     - fixed in the RTL, bench runs pass, four-state and gate-level runs to be written
+     - fixed in the RTL. In route-09 ``test=resets``, ``test=reset_min`` and ``test=stop_fec`` pass.
+       ``make xcheck`` passes on the RTL, with none of 17,414 watched output samples unknown over
+       128 symbols, and fails on its fault (the FIFO read pointer without its reset, ``sym_valid``
+       unknown at 107 ns). Sign-off's gate-level runs, which fill the macros from three random seeds
+       and with all ones, pass every bench run on the synthesized and the final netlist
    * - R6
      - With the errors at outputs 128+2i+1 the 256-point error transform needs a further twiddle
        of exp(-j2 pi b/256). Without it bin 128 turns by 180 degrees and half the bins by more
@@ -99,7 +109,8 @@ wait for their stage of the flow.
      - Model tests ``test_error_transform_matches_direct_fft``,
        ``test_odd_phase_shortcut_fails`` and ``test_odd_phase_adaptation_diverges``. The
        convergence runs ``test_convergence_reaches_lock`` and ``test=workload``.
-     - fixed in the plan and the model, model tests and ``test=workload`` pass
+     - fixed in the plan and the model. ``test=workload`` passes in route-09. The model tests do not
+       run in ``make signoff``, so route-09 has no result for them
    * - R7
      - Clock control's flops ahead of the root gates landed at about 0.6 ns at ss and the gated
        flops at 3.2 ns. Skew within the core and to the configuration flops was 2.6 ns against
@@ -110,19 +121,13 @@ wait for their stage of the flow.
        toward the skew.
      - ``make clock-check`` on the routed database at ss, tt and ff over every ``core_clk`` sink,
        macro clock pins included, and the configuration flops. The sign-off hold check at ff.
-     - fixed in the RTL. Routed (run route-03): skew 1.061 ns at ss, 0.684 ns at tt, 0.451 ns at
-       ff, the same with the configuration flops, and hold met at every corner (+0.038 ns at ff).
-       The ss limit is still missed. Its cause is found: the global router sent one level-5 clock
-       net 3.6 mm round bank 1, and its 209 sinks are the late ones. The flow now routes such clock
-       nets again on an empty grid (:doc:`floorplan`). Routed (run route-05, without the repair
-       stage): ``make clock-check`` passes, core insertion 3.401 ns at ss, skew 0.387 / 0.236 /
-       0.195 ns and with the configuration flops 0.591 / 0.293 / 0.196 ns at ss / tt / ff, and
-       clock-pin slew at tt 133.9 ps in sign-off's clocks check. Run route-08 (``make signoff``
-       from a clean checkout, the release run): ``make clock-check`` passes, core insertion
-       3.397 ns at ss, skew 0.380 / 0.244 / 0.203 ns, with the configuration flops 0.582 / 0.291 /
-       0.203 ns, clock-pin slew at tt 138.7 ps, and hold met at every corner (+0.036 ns at ff).
-       Run route-09 (one ``make signoff`` of 81d7117 from a clean checkout, SIGNOFF PASS) rebuilt
-       route-08's databases to the bit and gives the same figures
+     - fixed in the RTL. Run route-03 missed the ss limit (1.061 ns), because the global router
+       sent one level-5 clock net 3.6 mm round bank 1, and the flow now routes such clock nets
+       again on an empty grid (:doc:`floorplan`). In route-09 ``make clock-check`` passes on
+       the routed database over 8,013 ``core_clk`` sinks, macro clock pins included. Core insertion
+       is 3.397 ns at ss, and skew is 0.380 / 0.244 / 0.203 ns at ss / tt / ff, or 0.582 / 0.291 /
+       0.203 ns with the configuration flops. Sign-off meets hold at every corner (+0.036 ns at ff),
+       and its clocks check gives a clock-pin slew of 138.7 ps at tt
    * - R8
      - Four macros in row B are 2,325.8 um wide. With 40 um halos they need 2,645.8 um against a
        core of 2,595 um, and a symmetric row left a trunk gap of 30 um.
@@ -131,9 +136,9 @@ wait for their stage of the flow.
        holds the coefficient and spectra macros, with a trunk gap of at least 80 um.
      - ``make check-floorplan`` in CI, with every macro channel inside the core and apart
        and the trunk gap at least 80 um. Global route with no overflow.
-     - fixed in the floorplan. The check passes after global placement in CI, and global route
-       had no overflow in runs cts-02 and route-01 to route-09. Run route-09 passes sign-off's
-       placement, macros and routing checks
+     - fixed in the floorplan. ``make check-floorplan`` does not run in ``make signoff``, so
+       route-09 has no result for it. The global route of route-09 ended with no overflow, and
+       sign-off's placement, macros and routing checks pass
    * - R9
      - Port 1's address is split between the east edge and the east end of the south edge, and
        port 0's read data is on the south edge. The port-0 read of ``u_overlap`` in phase A
@@ -144,12 +149,10 @@ wait for their stage of the flow.
        cycle ahead.
      - ``make check-floorplan`` in CI, reading the macro pin sides from the placed database.
        STA at ss on every path from read data to its capture flop.
-     - fixed in the RTL and the floorplan. The check passes after global placement in CI, and the
-       sign-off slack check on run route-03 meets every read path at ss (setup +0.065 ns at worst in
-       the block, an estimate on SRAM paths). Run route-08 meets every read path at ss (setup
-       +0.208 ns at worst in the block) and every read pin's load (23.93 fF at worst against
-       27.56 fF), with a buffer beside the one read pin that route-06 left 0.12 fF over its limit.
-       Run route-09 gives the same figures on the same database
+     - fixed in the RTL and the floorplan. ``make check-floorplan`` has no result in route-09, as
+       for R8. In route-09 sign-off meets setup at ss on every path, the read paths included
+       (+0.208 ns at worst in the block, an estimate on SRAM paths, whose timing views are typical
+       only), and every read pin's load (23.93 fF at worst against 27.56 fF)
    * - C1
      - ``fec_rst_n`` is asserted with nine symbols in the output FIFO while symbol 40 is on
        offer. If that reset cleared the FEC side pointer, the FIFO would offer its old entries
@@ -161,7 +164,7 @@ wait for their stage of the flow.
        again when the port opens, and words already in a FIFO are delivered once.
      - ``test=resets`` and ``test=reset_min``, each side reset alone with the FIFO part full,
        checked against the model.
-     - fixed in the RTL, runs pass
+     - fixed in the RTL, runs pass in route-09
    * - C2
      - ``fe_rst_n`` and ``core_rst_n`` overlap for a fraction of a nanosecond. If each side
        cleared its own pointer from its own view of the overlap, the write pointer could clear
@@ -174,7 +177,7 @@ wait for their stage of the flow.
      - ``test=reset_overlap``, with overlaps of 0.1 ns and 60 ns, and ``test=reset_min``, with
        every reset together at its minimum length from a random start state and core resets
        with each of the others.
-     - fixed in the RTL, runs pass
+     - fixed in the RTL, runs pass in route-09
    * - C3
      - During a stop the front end drops one sample, an odd number, while ``fe_tready`` is low.
        After the restart every symbol is taken half a symbol away from the centres that the kept
@@ -187,7 +190,8 @@ wait for their stage of the flow.
      - ``test=stop_fe``, with the front end dropping 38 samples during the stop, checked
        against the model. ``test_odd_phase_adaptation_diverges`` shows the effect of the wrong
        phase.
-     - rule in :doc:`interface`, run passes
+     - rule in :doc:`interface`. ``test=stop_fe`` passes in route-09.
+       ``test_odd_phase_adaptation_diverges`` is a model test and has no result in route-09
    * - C4
      - ``core_rst_n`` asserts asynchronously while an AXI4-Lite read samples ``locked``. A
        register file flop that captured it directly could go metastable, and the read would
@@ -198,8 +202,8 @@ wait for their stage of the flow.
      - ``test=resets`` reads STATUS in the first cycle after a core reset and again after the
        synchronizer latency, and ``test=axil`` reads the stopped flag. The sign-off crossing
        check.
-     - fixed in the RTL, runs pass. The sign-off crossing check passes on the final netlist (run
-       route-01). It counts ``cfg_clk`` with its master ``core_clk``, so it does not judge these
+     - fixed in the RTL, runs pass in route-09. Sign-off's crossing check passes there on the final
+       netlist. It counts ``cfg_clk`` with its master ``core_clk``, so it does not judge these
        synchronizers, and the bench runs stand for them
 
 One request was not adopted. Two reviewers asked to lower the cell ceiling of 76,000. The limit

@@ -98,6 +98,126 @@ check                     result
 ``make rtl-pairing``      PASS 226 of 226 points (fault: 4 points unproven)
 ========================  ========================================================================
 
+Worst paths
+-----------
+
+The sign-off reports list each path by its cell outputs, so a net's delay is folded into the next
+cell's. The split below comes from a rerun of the sign-off tool's own timing script for func and
+shift at ss and ff on route-09's database (``final.odb`` and the sign-off's extracted parasitics),
+one OpenROAD thread per run, with its outputs moved out of the run folder and two ``report_checks``
+commands added (``-format full_clock_expanded -fields {slew cap input_pins nets} -digits 3``, max
+and min). The run's own clone no longer exists, so the rerun read the constraints from the present
+checkout. Its setup and hold reports, its effective SDC and its slack at every endpoint are the same
+as the sign-off's.
+
+Skew is the capture clock arrival minus the launch clock arrival, each at the flop's clock pin with
+the derates as the timer applies them and before the reconvergence credit. A positive skew
+therefore helps setup and costs hold. A path from an input port starts at the clock pin of the flop
+that the constraints name as the port's reference. Wire is the sum of the net delays along the data
+path, and cells the sum of the cell arcs from the launch clock pin on, clock to Q and the port's
+driving cell included. Both are sums of three-digit increments and can be a few picoseconds off.
+Times are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - corner
+     - start
+     - end
+     - slack
+     - skew (launch, capture)
+     - wire
+     - cells
+   * - func
+     - setup
+     - ss
+     - ``u_engine.u_butterfly.gen_twiddle[2].product_re[1]``
+     - ``u_engine.u_butterfly.diff_re[0][15]`` (D)
+     - +0.208
+     - -0.367 (3.337, 2.970)
+     - 0.103
+     - 12.227
+   * - func
+     - hold
+     - ff
+     - ``u_output_stage.u_fifo.clear_level``
+     - ``u_bin_unit.err_capture_q[8]`` (SCD)
+     - +0.036
+     - +0.229 (1.007, 1.236)
+     - 0.000
+     - 0.235
+   * - func
+     - hold
+     - ss
+     - ``scan_in[5]``
+     - ``u_bin_unit.stage_index[0][3]`` (SCD)
+     - +0.317
+     - +0.309 (2.903, 3.212)
+     - 0.030
+     - 0.359
+   * - shift
+     - setup
+     - ss
+     - ``pm_stop_req``
+     - ``u_clock_control.u_stop_sync.first`` (D)
+     - +5.394
+     - not counted (3.209, none)
+     - 0.063
+     - 0.533
+   * - shift
+     - hold
+     - ff
+     - ``u_output_stage.u_fifo.clear_level``
+     - ``u_bin_unit.err_capture_q[8]`` (SCD)
+     - +0.036
+     - +0.229 (1.007, 1.236)
+     - 0.000
+     - 0.235
+   * - shift
+     - hold
+     - ss
+     - ``scan_in[5]``
+     - ``u_bin_unit.stage_index[0][3]`` (SCD)
+     - +0.317
+     - +0.309 (2.903, 3.212)
+     - 0.030
+     - 0.359
+
+In func at ss, bit 1 of lane 2's twiddle product goes through the adder of lanes 0 and 2 into bit 15
+of ``diff_re[0]``. The launch flop's clock to Q takes 0.761 ns, a ripple carry through eleven
+``a21o_1`` cells 4.792 ns and a chain of eleven repeaters (``wire24066`` to ``wire24056``) 4.086 ns.
+The repeaters are placed round the south and west sides of bank 1 and back along its north side,
+about 2.26 mm from cell to cell, to reach a flop 0.29 mm from the adder's last cell, so the path's
+length shows up as cell delay and its nets add only 0.103 ns. The capture clock arrives 0.367 ns
+before the launch clock, and the reconvergence credit gives 0.222 ns of that back. The carry chain
+and the detour round bank 1 limit this path.
+
+At ff the worst hold path is a scan hop between two flops about 7 um apart. ``clear_level`` is
+clocked from the free-running tree, behind its six delay buffers, at 1.007 ns, and
+``err_capture_q[8]`` from the datapath tree at 1.236 ns. The Q pin drives the next flop's SCD pin
+directly, so the 0.235 ns clock to Q must cover the 0.229 ns skew, the 0.050 ns hold uncertainty
+less a 0.010 ns credit, and the flop's hold time of -0.070 ns. The skew between the two trees at a
+chain hop without a delay cell limits this path.
+
+At ss the worst hold check starts at an input port. ``scan_in[5]`` has a minimum input delay of 0
+against the clock pin of ``u_back_end.second_a_re[18]`` (2.903 ns), and its flop in the bin unit is
+clocked at 3.212 ns. The driving cell (0.021 ns), the input buffer ``input23086`` (0.338 ns into
+68 fF, about 0.5 mm from the flop) and the nets (0.030 ns) bring the data 0.389 ns after the
+reference, where the skew, the uncertainty and the flop's hold time of -0.288 ns call for 0.072 ns.
+The 0.309 ns by which this flop's clock trails the reference flop's limits the path. The sign-off
+figure for func hold at ss in the table above (+0.261 ns) is the removal check from
+``u_clock_control.u_reset_free.chain[1]`` to ``stop_pending``, which that figure counts with hold.
+
+In shift every clock has a period of 40 ns and the resets are held inactive, so the tightest setup
+check is the 10 ns bound on ``pm_stop_req`` into the first flop of its synchronizer. The bound
+ignores the capture clock, but the input delay is referenced to a flop whose clock pin is 3.209 ns
+into the tree, and that time counts. The input buffer ``input23072`` takes 0.511 ns to drive the
+0.8 mm net to the synchronizer, which carries 38 antenna diodes (183 fF), and at the resulting
+0.42 ns slew the flop's setup time is 0.801 ns. The reference flop's clock arrival and the loaded
+input net limit this path. Shift has the same worst hold paths as func, with the same slacks.
+
 What was not done
 -----------------
 
