@@ -3,6 +3,7 @@
 include flow/flow.mk
 include flow/views.mk
 include tests/equiv/equiv.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/karisimbi_eq.toml
 

@@ -355,6 +355,11 @@ Order of register accesses
 * The status bits come from the core through two-flop synchronizers on ``cfg_clk``, so a read
   shows a change in the core a few ``cfg_clk`` edges late, never a value caught half way. After a
   core reset, ``locked`` reads as 0 once the change has passed the synchronizers.
+* ``lock_lost`` (STATUS bit 3) is set one ``cfg_clk`` edge after the synchronized ``locked`` falls,
+  for a core reset while locked too, and stays set until a write of STATUS with bit 3 and
+  ``WSTRB[0]`` high clears it. A fall on the edge of such a clear wins, so the bit stays set. A
+  stop and restart of the datapath leave it as it was. :doc:`registers` gives the order of a read
+  against a set or a clear on one edge.
 
 Power manager
 -------------

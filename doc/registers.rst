@@ -30,12 +30,36 @@ address  register      field                  bits    access  reset     meaning
 0x18     STATUS        locked                 0       RO      0         lock detector output
 0x18     STATUS        dd_mode                1       RO      0         the current block uses decision-directed errors
 0x18     STATUS        stopped                2       RO      0         the datapath clock is stopped (``pm_stop_ack``)
+0x18     STATUS        lock_lost              3       RW1C    0         set when ``locked`` falls, cleared by writing 1
 =======  ============  =====================  ======  ======  ========  ====================================================
 
-Reset values are decimal except the ID. The STATUS bits come from the core and reach ``cfg_clk``
+Reset values are decimal except the ID. The STATUS bits 2:0 come from the core and reach ``cfg_clk``
 through two-flop synchronizers before the read multiplexer, so a read shows a change two or three
 ``cfg_clk`` edges after it happens. A core reset clears ``locked`` and ``dd_mode`` and keeps
 ``stopped`` low until the next acknowledged stop.
+
+Loss of lock
+------------
+
+Firmware that polls STATUS can miss a loss of lock that is shorter than its poll interval, such as
+one caused by a burst of impulse noise. ``lock_lost`` holds every such loss until firmware clears it.
+
+The register file keeps the synchronized ``locked`` of the previous ``cfg_clk`` edge. ``lock_lost``
+is set on every edge at which that previous value is 1 and the current one is 0, so it rises one
+``cfg_clk`` edge after a read first shows ``locked`` at 0. Every fall counts, whatever its cause.
+A fall of the lock detector's output sets it, and so does a core reset while the block is locked,
+because the reset clears ``locked``. A stop of the datapath clock keeps ``locked`` as it is, so a
+stop and restart sets nothing.
+
+Writing STATUS with bit 3 set, with ``WSTRB[0]`` high, clears ``lock_lost`` on the edge at which the
+write takes effect. A write with bit 3 low, or with ``WSTRB[0]`` low, leaves it as it is. The other
+bits of STATUS are read-only and writes to them are ignored. A fall and a clear on the same edge
+leave ``lock_lost`` set, so no loss is missed.
+
+The configuration reset clears ``lock_lost`` with the other fields. The previous value of ``locked``
+clears together with the synchronizers at the start of that reset, so the reset itself never sets
+``lock_lost``. In release 1.1 and earlier, STATUS has no bit 3 and a write to it is answered with
+SLVERR.
 
 Transfers
 ---------
@@ -75,7 +99,16 @@ back-pressure on R                                ``RVALID``, ``RDATA`` and ``RR
                                                   accepted meanwhile.
 unmapped address (0x1C to 0xFC)                   A read returns zero with SLVERR. A write changes nothing and is answered
                                                   with SLVERR.
-write to ID or STATUS                             Changes nothing and is answered with SLVERR.
+write to ID                                       Changes nothing and is answered with SLVERR.
+write to STATUS                                   Answered with OKAY. Clears ``lock_lost`` when bit 3 is set and
+                                                  ``WSTRB[0]`` is high, and changes nothing else.
+fall of ``locked`` and clear on one edge          ``lock_lost`` stays set. The write is answered with OKAY as usual.
+read on the edge that sets ``lock_lost``          The read returns the value before that edge, with ``lock_lost`` at 0 and
+                                                  ``locked`` already at 0. A read accepted on a later edge returns 1.
+read and a clearing write of STATUS together      With AW, W and AR accepted on one edge, the write takes effect on a later
+                                                  edge, so the read returns ``lock_lost`` at 1. A read accepted on the edge
+                                                  at which the write takes effect also returns 1, and a read accepted after
+                                                  that edge returns 0 unless ``locked`` has fallen again.
 byte strobes                                      A byte lane whose strobe is low keeps its value. A field that spans two
                                                   lanes is written lane by lane, so CMA_RADIUS written with WSTRB = 0010
                                                   changes bits 15:8 only. WSTRB = 0000 changes nothing and is answered
@@ -88,7 +121,8 @@ first cycles after the configuration reset        Counting ``cfg_clk`` edges aft
                                                   ``ARREADY`` rise on edge 5. A request offered from the release is
                                                   accepted on edge 6 and sees the default values.
 during a core reset or a stop                     Registers stay accessible. The core takes the current fields at its
-                                                  first slot start after the reset or the restart.
+                                                  first slot start after the reset or the restart. A core reset while
+                                                  locked sets ``lock_lost``, and a stop does not.
 ================================================  ==========================================================================
 
 Configuration reset
