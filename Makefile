@@ -9,10 +9,10 @@ SIGNOFF_CONFIG := signoff/karisimbi_eq.toml
 
 .PHONY: ci model-test function early
 
-# The README's test command: model tests, the function checks, the four-state reset run, the flow
-# through global placement with its floorplan and scan rules, the scan flush, and the early sign-off
-# on the placed database. Each own check also runs once on a fault planted on purpose.
-ci: model-test function xcheck xcheck-fault ci-flow rtl-pairing rtl-pairing-fault scan-flush scan-flush-fault early route-check-fault
+# The README's test command: model tests, the function checks of the base and of the ECO, the
+# four-state reset run, the flow through global placement with its floorplan and scan rules, the scan
+# flush, and the early sign-off on the placed database. Each own check also runs once on a fault planted on purpose.
+ci: model-test function eco-function xcheck xcheck-fault ci-flow rtl-pairing rtl-pairing-fault scan-flush scan-flush-fault early route-check-fault
 
 model-test:
 	python3 -m pytest model -q
@@ -33,15 +33,18 @@ route-check-fault:
 
 .PHONY: xcheck xcheck-fault
 
-# Four-state run from a power-up reset: no control output may be unknown
+# Four-state run from a power-up reset: no control output may be unknown. XCHECK_RTL_ROOT holds the rtl/
+# folder that it simulates (the ECO's patched copy under make signoff).
+XCHECK_RTL_ROOT ?= .
+
 xcheck:
-	python3 scripts/xcheck.py
+	python3 scripts/xcheck.py --rtl-root $(XCHECK_RTL_ROOT)
 
 # The same run on a copy of the RTL with a reset removed must end in XCHECK FAIL
 xcheck-fault:
 	rm -rf build/xcheck/fault
 	mkdir -p build/xcheck/fault
-	cp -r rtl build/xcheck/fault/
+	cp -r $(XCHECK_RTL_ROOT)/rtl build/xcheck/fault/
 	patch -p1 -d build/xcheck/fault < tests/faults/xcheck_fifo_read_pointer.patch
 	if python3 scripts/xcheck.py --rtl-root build/xcheck/fault --out build/xcheck/fault \
 	  > build/xcheck/fault/xcheck.log 2>&1; then \
@@ -122,16 +125,28 @@ power-ratio-fault:
 
 .PHONY: signoff
 
-# Every stage to GDS, the whole sign-off run, the hand-off views, then the project's own checks on the
-# final database, each with its planted fault. Every step runs even when an earlier one fails, and the
-# target fails if any did. SIGNOFF_ARGS=--release makes the sign-off run a release run.
+# Every stage to GDS and the base's sign-off run, beside which the ECO of release 1.2 is made on the
+# base's final database. Then the ECO's sign-off run, beside the hand-off views and the project's own
+# checks on the ECO's database, each check with its planted fault. Every step runs even when an earlier
+# one fails, and the target fails if any did. SIGNOFF_ARGS=--release makes both sign-off runs release
+# runs.
 OWN_CHECKS := xcheck xcheck-fault rtl-pairing rtl-pairing-fault clock-check clock-check-fault power-ratio power-ratio-fault scan-flush scan-flush-fault
 
 signoff: $(FLOW_OUT)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 || status=1; \
-	$(MAKE) views || { echo "the hand-off views failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 > build/signoff_$(notdir $(basename $(SIGNOFF_CONFIG))).log 2>&1 & \
+	base_job=$$!; \
+	$(MAKE) eco-gds || { echo "the ECO failed"; status=1; }; \
+	wait $$base_job || status=1; \
+	tail -n 40 build/signoff_$(notdir $(basename $(SIGNOFF_CONFIG))).log; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4 > build/signoff_$(notdir $(basename $(ECO_CONFIG))).log 2>&1 & \
+	eco_job=$$!; \
+	$(MAKE) views FLOW_OUT=$(ECO_OUT) || { echo "the hand-off views failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check SCAN_FLUSH_DATABASE=$(FLOW_OUT)/final.odb || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) $$check SCAN_FLUSH_DATABASE=$(ECO_OUT)/final.odb CLOCK_CHECK_DATABASE=$(ECO_OUT)/final.odb \
+	    POWER_DATABASE=$(ECO_OUT)/final.odb XCHECK_RTL_ROOT=$(ECO_SRC) PAIRING_RTL_ROOT=$(ECO_SRC) \
+	    || { echo "own check $$check failed"; status=1; }; \
 	done; \
+	wait $$eco_job || status=1; \
+	tail -n 40 build/signoff_$(notdir $(basename $(ECO_CONFIG))).log; \
 	exit $$status

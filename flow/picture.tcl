@@ -26,8 +26,18 @@ if {[info exists ::env(PICTURE_STYLE)] && $::env(PICTURE_STYLE) eq "routing"} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 gui::set_display_controls "Misc/Instances/Pins" visible false
-# The area is given, since an offscreen window has no size of its own
+# Cells named by PICTURE_HIGHLIGHT (patterns) are highlighted, for an ECO's zoomed picture.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+# The area is given, since an offscreen window has no size of its own. PICTURE_AREA, in um, zooms.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -28,13 +28,14 @@ def raised_cosine(rolloff, span=16):
 
 
 def make_stream(blocks, qam256=True, snr_db=36.0, echoes=CABLE_ECHOES, offset=1e-4,
-                level=None, seed=1, phase=None):
+                level=None, seed=1, phase=None, burst=None):
     """Samples at two per symbol, symbols on the even samples.
 
     offset is the carrier offset in cycles per symbol and snr_db the symbol
     energy over the noise. level is the sample value of one slicer step, so
     the default puts the constellation on the slicer levels with the
-    centre-tap start.
+    centre-tap start. burst is (first sample, samples, snr_db) of a stretch
+    of extra noise on top.
     """
     rng = np.random.default_rng(seed)
     top = 15 if qam256 else 7
@@ -66,6 +67,13 @@ def make_stream(blocks, qam256=True, snr_db=36.0, echoes=CABLE_ECHOES, offset=1e
     sigma = np.sqrt(power / 10 ** (snr_db / 10.0) / 2.0)
     received += sigma * (rng.standard_normal(2 * count) + 1j * rng.standard_normal(2 * count))
 
+    # noise burst, drawn last so that the rest of the stream stays as without it
+    if burst is not None:
+        first, length, burst_snr_db = burst
+        burst_sigma = np.sqrt(power / 10 ** (burst_snr_db / 10.0) / 2.0)
+        received[first:first + length] += burst_sigma * (rng.standard_normal(length)
+                                                         + 1j * rng.standard_normal(length))
+
     received = received[:blocks * 128] * level
     samples_re = np.clip(np.round(received.real), -2048, 2047).astype(np.int64)
     samples_im = np.clip(np.round(received.imag), -2048, 2047).astype(np.int64)
@@ -92,6 +100,9 @@ RETUNE_CHANGES = {
     13: keq_model.default_config(),
 }
 
+# Noise at 10 dB over the symbols of block 3 (samples 320 to 447), two blocks after the lock
+LOCK_LOSS_BURST = (320, 128, 10.0)
+
 CASES = {
     "workload": dict(stream=dict(blocks=80, seed=17), config={}),
     "qam64": dict(stream=dict(blocks=40, seed=16, qam256=False, snr_db=30.0, echoes=STRONG_ECHOES,
@@ -105,6 +116,7 @@ CASES = {
     "overload": dict(stream=dict(blocks=6, seed=26, level=150.0), config={}),
     "resume": dict(stream=dict(blocks=16, seed=18), config={}, stop=(10 * 128 + 60, 38)),
     "retune": dict(stream=dict(blocks=20, seed=27), config=RETUNE_FIELDS, changes=RETUNE_CHANGES),
+    "lock_loss": dict(stream=dict(blocks=7, seed=47, burst=LOCK_LOSS_BURST), config={}),
 }
 
 

@@ -442,3 +442,55 @@ def run(samples_re, samples_im, config=None, equalizer=None, changes=None):
             decisions.extend(result["decisions"])
             status.append(result["status"])
     return {"soft": soft, "decisions": decisions, "status": status, "equalizer": equalizer}
+
+
+# STATUS.lock_lost in the register file
+
+LOCK_LOST_BIT = 3
+
+
+class LockLost:
+    """lock_lost on cfg_clk, one call to edge() for each edge."""
+
+    def __init__(self):
+        self.configuration_reset()
+
+    def configuration_reset(self):
+        # The previous flag clears with the synchronizers, so the reset itself never sets the bit.
+        self.previous = False
+        self.value = False
+
+    def edge(self, locked, data=None, strobe=0):
+        """locked is the synchronized flag at this edge; data and strobe are a STATUS write taking
+        effect on it. A fall and a clear on one edge leave the bit set."""
+        fall = self.previous and not locked
+        clear = data is not None and bool((data >> LOCK_LOST_BIT) & 1) and bool(strobe & 1)
+        self.value = fall or (self.value and not clear)
+        self.previous = bool(locked)
+        return self.value
+
+
+def lock_lost_trace(locked, writes=None, resets=()):
+    """lock_lost after each cfg_clk edge.
+
+    locked[n] is the synchronized flag that edge n sees, writes maps an edge to the (data, strobe)
+    of a STATUS write that takes effect on it, and resets lists the edges on which the
+    configuration reset holds the register file.
+    """
+    register = LockLost()
+    writes = writes or {}
+    trace = []
+    for n, flag in enumerate(locked):
+        if n in resets:
+            register.configuration_reset()
+        else:
+            data, strobe = writes.get(n, (None, 0))
+            register.edge(flag, data, strobe)
+        trace.append(register.value)
+    return trace
+
+
+def status_read(locked, trace, n):
+    """STATUS bits 0 and 3 returned by a read accepted on edge n (the values before that edge)."""
+    lost = trace[n - 1] if n > 0 else False
+    return int(bool(locked[n])) | (int(lost) << LOCK_LOST_BIT)

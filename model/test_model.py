@@ -279,3 +279,100 @@ def test_vectors_are_current(tmp_path):
         for path in sorted((tmp_path / name).iterdir()):
             committed = ROOT / "tests" / "cases" / name / path.name
             assert committed.read_text() == path.read_text(), committed
+
+
+# STATUS.lock_lost
+
+def test_lock_lost_row_matches_register_table():
+    text = (ROOT / "doc" / "registers.rst").read_text()
+    row = re.search(r"^0x18\s+STATUS\s+lock_lost\s+(\d+)\s+(\S+)\s+(\d+)\s", text, re.M)
+    assert row
+    assert int(row.group(1)) == km.LOCK_LOST_BIT
+    assert row.group(2) == "RW1C" and row.group(3) == "0"
+
+
+def test_lock_lost_sets_on_every_fall():
+    locked = [0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 1]
+    assert km.lock_lost_trace(locked) == [False] * 4 + [True] * 7
+
+    # a rise or a steady flag sets nothing
+    assert not any(km.lock_lost_trace([0, 1, 1, 1, 1]))
+    assert not any(km.lock_lost_trace([1, 1, 1, 1, 1]))
+    assert not any(km.lock_lost_trace([0, 0, 0, 1, 1]))
+
+
+def test_lock_lost_clear_needs_bit_3_and_strobe_0():
+    locked = [1, 0, 0, 0, 0]
+    keeping = [(0x0000_0008, 0b1110), (0xFFFF_FFF7, 0b1111), (0x0000_0008, 0b0000), (0x0000_0007, 0b0001)]
+    for data, strobe in keeping:
+        trace = km.lock_lost_trace(locked, writes={3: (data, strobe)})
+        assert trace == [False, True, True, True, True], (data, strobe)
+    for data, strobe in [(0x0000_0008, 0b0001), (0xFFFF_FFFF, 0b1111), (0x0000_000F, 0b1101)]:
+        trace = km.lock_lost_trace(locked, writes={3: (data, strobe)})
+        assert trace == [False, True, True, False, False], (data, strobe)
+
+
+def test_lock_lost_fall_wins_over_clear_on_one_edge():
+    # falls at edge 4; clears taking effect from edge 2 to edge 6
+    locked = [1, 1, 1, 1, 0, 0, 0, 0]
+    after = {}
+    for edge in range(2, 7):
+        after[edge] = km.lock_lost_trace(locked, writes={edge: (0x8, 0x1)})[-1]
+    assert after == {2: True, 3: True, 4: True, 5: False, 6: False}
+
+    # a second fall after a clear sets the bit again
+    locked = [1, 0, 0, 1, 1, 0, 0]
+    assert km.lock_lost_trace(locked, writes={2: (0x8, 0x1)}) == [False, True, False, False, False, True, True]
+
+
+def test_lock_lost_reads_follow_the_edge_order():
+    # The read accepted on the setting edge shows locked at 0 and lock_lost still at 0.
+    locked = [1, 1, 1, 0, 0, 0]
+    trace = km.lock_lost_trace(locked)
+    reads = [km.status_read(locked, trace, n) for n in range(len(locked))]
+    assert reads == [0b0001, 0b0001, 0b0001, 0b0000, 0b1000, 0b1000]
+
+    # AW, W and AR accepted on edge 4 put the write on edge 5, so the read shows the bit set, as does a
+    # read on edge 5 itself; a read on edge 6 shows it clear.
+    locked = [1, 1, 0, 0, 0, 0, 0, 0]
+    trace = km.lock_lost_trace(locked, writes={5: (0x8, 0x1)})
+    assert [km.status_read(locked, trace, n) >> km.LOCK_LOST_BIT for n in (4, 5, 6)] == [1, 1, 0]
+
+
+def test_configuration_reset_clears_lock_lost_and_never_sets_it():
+    # Set, then the reset on edges 4 to 6 while the core stays locked. The synchronized flag reads 0
+    # through the reset and rises two edges after it.
+    locked = [1, 1, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1]
+    trace = km.lock_lost_trace(locked, resets=(4, 5, 6))
+    assert trace == [False, False, True, True] + [False] * 8
+
+    # a reset with the flag high up to its first edge sets nothing either
+    locked = [1, 1, 1, 0, 0, 0, 1, 1]
+    assert not any(km.lock_lost_trace(locked, resets=(3, 4)))
+
+
+def test_lock_loss_case_loses_lock_once_and_locks_again():
+    spec = gen_cases.CASES["lock_loss"]
+    stream_re, stream_im, _ = gen_cases.make_stream(**spec["stream"])
+    status = km.run(stream_re, stream_im, spec["config"])["status"]
+    locked = [block["locked"] for block in status]
+    first, length, _ = spec["stream"]["burst"]
+
+    # locked before the burst, unlocked by the block that holds it, locked again at the end
+    fall = next(k for k in range(1, len(locked)) if locked[k - 1] and not locked[k])
+    assert any(locked[:fall]) and locked[-1]
+    assert 128 * fall - 64 <= first and first + length <= 128 * fall + 64
+    assert sum(1 for k in range(1, len(locked)) if locked[k - 1] and not locked[k]) == 1
+
+    # One status per block: lock_lost holds from the fall on, and a clear after it stays clear through the
+    # lock that follows.
+    trace = km.lock_lost_trace(locked)
+    assert trace == [k >= fall for k in range(len(locked))]
+    cleared = km.lock_lost_trace(locked, writes={fall + 1: (0x8, 0xF)})
+    assert not any(cleared[fall + 1:])
+
+    # the same stream without the burst stays locked
+    quiet = dict(spec["stream"], burst=None)
+    stream_re, stream_im, _ = gen_cases.make_stream(**quiet)
+    status = km.run(stream_re, stream_im, spec["config"])["status"]
+    assert all(block["locked"] for block in status[fall - 1:])

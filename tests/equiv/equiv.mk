@@ -6,14 +6,16 @@ FLOW_OUT ?= build/flow
 
 # The half copy queue and a bank write register, as flow/synth.tcl maps them, against the RTL with the
 # queue bits paired by function. This stands in for the sign-off rtl check on its 192 differing registers.
+PAIRING_RTL_ROOT ?= .
+
 rtl-pairing: $(KIT_VIEWS)
-	python3 tests/equiv/rtl_pairing.py --kit $(FLOW_OUT)/kit --out build/equiv/pass
+	python3 tests/equiv/rtl_pairing.py --rtl-root $(PAIRING_RTL_ROOT) --kit $(FLOW_OUT)/kit --out build/equiv/pass
 
 # The same check against a copy of the RTL with ring bit 0 inverted must fail on queue bit 4 of every entry
 rtl-pairing-fault: $(KIT_VIEWS)
 	rm -rf build/equiv/fault
 	mkdir -p build/equiv/fault
-	cp -r rtl build/equiv/fault/
+	cp -r $(PAIRING_RTL_ROOT)/rtl build/equiv/fault/
 	patch -p1 -d build/equiv/fault < tests/faults/rtl_pairing_ring_bit.patch
 	if python3 tests/equiv/rtl_pairing.py --rtl-root build/equiv/fault --kit $(FLOW_OUT)/kit --out build/equiv/fault \
 	  > build/equiv/fault/check.log 2>&1; then \
