@@ -22,7 +22,7 @@ if {[info exists ::env(PICTURE_STYLE)] && $::env(PICTURE_STYLE) eq "routing"} {
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Shape Types/*" visible true
-} else {
+} elseif {![info exists ::env(PICTURE_HIGHLIGHT)]} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 gui::set_display_controls "Misc/Instances/Pins" visible false

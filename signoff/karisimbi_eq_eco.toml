@@ -14,8 +14,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_regfile.locked_previous*", "u_regfile.lock_lost*"]
-reason = "filler cells are taken out where the new cells are placed and filled in again around them, and the two new scan flops of the lock_lost bit hang on an existing cfg_clk leaf"
+except = ["u_regfile.locked_previous*", "u_regfile.lock_lost*"]
+reason = "the two new scan flops of the lock_lost bit hang on existing cfg_clk leaves"
 
 [[goal]]
 figure = "cells_added"
