@@ -14,3 +14,18 @@ karisimbi_eq,setup_slack_ns,0.208178
 karisimbi_eq,synth_cells,80647
 karisimbi_eq,timed_endpoints,37008
 karisimbi_eq,wire_length_um,4.23981e+06
+karisimbi_eq_eco,bench_block_cycles,775
+karisimbi_eq_eco,bench_cycles,72581
+karisimbi_eq_eco,cell_area_um2,861744
+karisimbi_eq_eco,core_area_um2,5.26521e+06
+karisimbi_eq_eco,die_area_um2,5.3879e+06
+karisimbi_eq_eco,excepted_endpoints,602
+karisimbi_eq_eco,exceptions,15
+karisimbi_eq_eco,hold_slack_ns,0.035626
+karisimbi_eq_eco,max_delays_ns,10
+karisimbi_eq_eco,period_ns,13.333
+karisimbi_eq_eco,power_mw,153.658
+karisimbi_eq_eco,setup_slack_ns,0.208178
+karisimbi_eq_eco,synth_cells,80813
+karisimbi_eq_eco,timed_endpoints,37017
+karisimbi_eq_eco,wire_length_um,4.2411e+06
