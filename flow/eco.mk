@@ -90,7 +90,9 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb
 	$(call run_stage,klayout -zz -rd design_name=karisimbi_eq -rd in_def=$(ECO_OUT)/final.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_OUT)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,eco_5_gds)
-	! grep -q "ERROR" $(ECO_OUT)/logs/eco_5_gds.log
+	@# run_stage writes the log under $(FLOW_OUT)/logs. A missing or empty log fails, as does an error in it.
+	test -s $(FLOW_OUT)/logs/eco_5_gds.log
+	! grep -q "ERROR" $(FLOW_OUT)/logs/eco_5_gds.log
 
 eco-signoff: $(ECO_OUT)/final.gds
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4
