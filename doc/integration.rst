@@ -355,6 +355,34 @@ Besides the power sequences, the chip must guarantee the following.
 * The timing outside the block, the drive of each input and the load on each output stay within
   the port budgets of :doc:`specification`.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register bit, ``lock_lost`` in STATUS (bit 3), which holds every fall of
+``locked`` until firmware clears it by writing 1 (:doc:`registers`, section "Loss of lock"). Writes
+to STATUS are now answered with OKAY where release 1.1 answered SLVERR, and firmware can tell the
+two releases apart by that response. Nothing else changes at the ports: the pins, their places and
+order, the outline, the supply pins and the clock pins are those of release 1.1, and the chip needs
+no change of its own.
+
+The change was made as an ECO on the signed-off database of release 1.1, so every cell of that
+database keeps its place. Only the new bit's logic was added beside the register file, 25 cells
+with two flops on existing ``cfg_clk`` leaves and in an existing ``cfg_clk`` scan chain, which is
+now two flops longer. The hand-off views of release 1.2 are written from the ECO's database by the
+same ``make views``. Release 1.1's views were written again from route-10's database of release
+1.1 (``make views VIEWS_OUT=build/views_base``, after the run) and compared file by file: the LEF
+and both SDC views are the same files, and the netlists, DEF, SPEF and GDS differ by the ECO's cells
+and wires. The Liberty models differ mostly in the setup and hold constraints of
+``axil_araddr[7:2]`` and ``axil_arvalid`` against ``cfg_clk``, by up to 0.43 ns at ss (0.21 ns at
+tt, 0.13 ns at ff, both at ``axil_araddr[5:4]``), because the new read path of STATUS bit 3 starts
+at those pins; no other input's constraint moves by more than 0.03 ns. Every constraint of
+``axil_araddr`` stays below 1.7 ns (1.62 ns at ss), well inside the 11 ns input budget. Among the
+outputs, the clock-to-output of ``axil_bresp[1]``, whose flop has a new next-state cone, is up to
+0.131 ns later at ss (0.063 ns at tt, 0.036 ns at ff), and that of ``axil_rdata[0]``, whose flop now
+feeds ``locked_previous`` in the scan chain, up to 0.091 ns earlier; no other output arc moves by more
+than 0.05 ns. The models' port arcs agree with the block's own timing within 0.000 ns at ss and ff
+and 0.001 ns at tt over 54 arcs, as for release 1.1.
+
 Power
 -----
 
@@ -368,9 +396,10 @@ met5 obstructions of its LEF.
 Hand-off views
 --------------
 
-``make views`` writes the views of the block into ``build/views/`` from the final database of the
-flow (``build/flow/final.odb`` and the DEF, netlist and GDS of the final stage), and
-``make signoff`` runs it after the sign-off run. It never rebuilds the database. Each view is read
+``make views`` writes the views of the block into ``build/views/`` from a final database (by default
+``build/flow/final.odb`` and the DEF, netlist and GDS of the final stage). ``make signoff`` runs it
+on the database of the release 1.2 ECO (``FLOW_OUT=build/eco``), beside that database's sign-off
+run. It never rebuilds the database. Each view is read
 back by the tool that will use it, and the target fails if any read-back fails.
 ``make views-fault`` breaks one view for each check and requires that check to fail. None of the
 views is kept in the repository.

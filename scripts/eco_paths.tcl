@@ -1,0 +1,39 @@
+# The ECO's own paths, timed on the ECO's final database as its sign-off run saw it: that run's copy
+# of the database, its extracted parasitics and its effective constraints of one mode and corner.
+# Usage: MODE=func CORNER=ss_100C_1v60 openroad -no_init -exit -threads 2 scripts/eco_paths.tcl
+# (ECO_SIGNOFF_DIR defaults to build/signoff/karisimbi_eq_eco). It reports the worst setup and hold
+# through the new cells, at the inputs of the new and changed flops, and on the new scan link.
+set so [expr {[info exists ::env(ECO_SIGNOFF_DIR)] ? $::env(ECO_SIGNOFF_DIR) : "build/signoff/karisimbi_eq_eco"}]
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref
+foreach lib [list $lib_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib \
+  $lib_dir/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+  $lib_dir/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib] {
+  read_liberty $lib
+}
+read_db $so/layout/final.odb
+set spef $so/parasitics/$corner.spef
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+read_sdc $so/timing/$mode/$corner/effective.sdc
+
+set new [get_cells {eco_* u_regfile.lock_lost* u_regfile.locked_previous*}]
+if {[llength $new] != 25} {
+  error "expected the ECO's 25 cells, found [llength $new]"
+}
+set outs [get_pins -of_objects $new -filter "direction == output"]
+puts "== setup through new cells"
+report_checks -path_delay max -through $outs -format end -group_path_count 3 -digits 3
+puts "== hold through new cells"
+report_checks -path_delay min -through $outs -format end -group_path_count 3 -digits 3
+foreach reg {u_regfile.lock_lost$_SDFF_PP0_ u_regfile.locked_previous$_DFF_PN0_ {axil_rdata\[3\]$_DFFE_PN0P_} {axil_bresp\[1\]$_DFFE_PN0P_}} {
+  set ins [get_pins -of_objects [get_cells $reg] -filter "direction == input"]
+  puts "== $reg setup"
+  report_checks -path_delay max -to $ins -format end -digits 3
+  puts "== $reg hold"
+  report_checks -path_delay min -to $ins -format end -digits 3
+}
+puts "== scan link hold"
+report_checks -path_delay min -from [get_cells u_regfile.locked_previous*] -to [get_cells u_regfile.lock_lost*] -format end -digits 3
