@@ -137,6 +137,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations, DRC and LVS pass, no antenna net
      - 80,647 synthesized, 2739.76 x 1966.56 um
+   * - :doc:`route-10 <route-10/record>`
+     - 21bb26f; release 1.1 rebuilt, then the release 1.2 ECO on its final database; clean checkout, one make invocation
+     - GDS of both, sign-off of both: SIGNOFF PASS; views and own checks on the ECO's database pass
+     - +0.208 (both)
+     - 0.000
+     - +0.036 at ff (both)
+     - 0
+     - 0 router violations, DRC and LVS pass, no antenna net (both)
+     - 80,647 synthesized, ECO 25 cells added, 0 moved; 2739.76 x 1966.56 um
 
 .. toctree::
    :hidden:
@@ -154,3 +163,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    route-07/record
    route-08/record
    route-09/record
+   route-10/record
