@@ -23,7 +23,7 @@ Release 1.1 rebuilt
 stage                               time        result
 ==================================  ==========  ==============================================
 synthesis                           70 s        80,647 cells
-scan, floorplan, power grid         4 + 2 + 9 s
+scan, floorplan, power grid         15 s        scan 4 s, floorplan 2 s, power grid 9 s
 global placement                    666 s
 detailed placement                  28 s
 clock tree and its hold repair      201 + 98 s
