@@ -13,10 +13,10 @@ proc find_macro {pattern} {
   error "no instance matches $pattern"
 }
 
-# Bank 2 unmirrored: its read data faces away from the band
+# Bank 2 turned the other way from the rest of row A
 set bank [find_macro *u_bank2.u_sram]
 lassign [$bank getLocation] x y
-$bank setOrient R0
+$bank setOrient [expr {[$bank getOrient] eq "R0" ? "MX" : "R0"}]
 $bank setLocation $x $y
 
 # Spectra moved west into the trunk gap

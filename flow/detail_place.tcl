@@ -3,6 +3,11 @@ set checkpoint 5_global_place
 source flow/open.tcl
 source flow/checks.tcl
 
+# A grade's setup uncertainty before the clock tree, for the skew and clock OCV that the tree adds
+foreach {clock uncertainty} $pre_tree_setup_uncertainty {
+  set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+}
+
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 
@@ -53,3 +58,13 @@ check_constraints
 
 source flow/report.tcl
 write_db $out/6_detail_place.odb
+
+# A grade's gate before the clock tree: placed setup slack at ss of zero or better, with the pre-tree
+# uncertainty. The database is kept for inspection, and the stage fails.
+if {$pre_tree_gate} {
+  set placed_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Pre-tree gate: placed setup slack %.3f ns, TNS %.3f ns" $placed_slack [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  if {$placed_slack < 0} {
+    error "placed setup slack [format %.3f $placed_slack] ns is below zero: the clock tree is not built"
+  }
+}

@@ -77,7 +77,7 @@ foreach index {0 1 2 3} {
   set inst [macro "*u_bank$index.u_sram"]
   lassign [size $inst] width height
   set x [expr {$core_x0 + ($index + 0.5) * $column - $width / 2}]
-  put $inst $x [expr {$bank_top - $height}] MX
+  put $inst $x [expr {$bank_top - $height}] $bank_orientation
 }
 set band_top [expr {$bank_top - $height}]
 
@@ -126,17 +126,41 @@ foreach left $macros {
   }
 }
 
-# Pins by interface; core_clk at the middle of the south edge, below the trunk
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $middle 0] -pin_size {0.28 2.0} -force_to_die_boundary
-set band [list [expr {$band_bottom + $macro_channel}] [expr {$band_top - $macro_channel}]]
-set_io_pin_constraint -region left:[join $band -] -pin_names {fe_tdata[*] fe_tvalid fe_tready}
-set_io_pin_constraint -region right:[join $band -] -pin_names {sym_data[*] sym_valid sym_ready}
-set_io_pin_constraint -region top:* -pin_names {axil_*}
-set_io_pin_constraint -region bottom:[expr {$middle - 60}]-[expr {$middle + 60}] \
-  -pin_names {cfg_clk fe_clk fec_clk core_rst_n cfg_rst_n fe_rst_n fec_rst_n pm_stop_req pm_stop_ack}
-set_io_pin_constraint -region bottom:[expr {$middle - 400}]-[expr {$middle + 400}] \
-  -pin_names {test_mode scan_en scan_in[*] scan_out[*]}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+if {$pins_file eq ""} {
+  # Pins by interface; core_clk at the middle of the south edge, below the trunk
+  place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $middle 0] -pin_size {0.28 2.0} -force_to_die_boundary
+  set band [list [expr {$band_bottom + $macro_channel}] [expr {$band_top - $macro_channel}]]
+  set_io_pin_constraint -region left:[join $band -] -pin_names {fe_tdata[*] fe_tvalid fe_tready}
+  set_io_pin_constraint -region right:[join $band -] -pin_names {sym_data[*] sym_valid sym_ready}
+  set_io_pin_constraint -region top:* -pin_names {axil_*}
+  set_io_pin_constraint -region bottom:[expr {$middle - 60}]-[expr {$middle + 60}] \
+    -pin_names {cfg_clk fe_clk fec_clk core_rst_n cfg_rst_n fe_rst_n fec_rst_n pm_stop_req pm_stop_ack}
+  set_io_pin_constraint -region bottom:[expr {$middle - 400}]-[expr {$middle + 400}] \
+    -pin_names {test_mode scan_en scan_in[*] scan_out[*]}
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+} else {
+  # Pins drawn as the file gives them: layer, shape in database units and placement status
+  proc pin {name layer x0 y0 x1 y1 status} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins file: the block has no port $name"
+    }
+    if {[llength [$bterm getBPins]] != 0} {
+      error "pins file: port $name is drawn twice"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+  }
+  source $pins_file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pins file: port [$bterm getName] has no pin"
+    }
+  }
+  puts "Pins: [llength [$block getBTerms]] ports drawn from $pins_file"
+}
 
 # Tie cells
 # Synthesis leaves one tie cell for each value, whose nets ran across the die to 59 macro pins at up

@@ -3,6 +3,11 @@ set checkpoint 4_pdn
 source flow/open.tcl
 source flow/checks.tcl
 
+# A grade's setup uncertainty before the clock tree, for the skew and clock OCV that the tree adds
+foreach {clock uncertainty} $pre_tree_setup_uncertainty {
+  set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+}
+
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 

@@ -50,3 +50,8 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 # Routes of the ECO, each after the wires near the pins where the last one stopped were taken up
 set eco_route_attempts 3
+
+# A speed grade's settings file is read again after these, so that it may set late values too.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -25,6 +25,11 @@ set top karisimbi_eq
 # ABC trades delay for area up to its target, so the target is the period less the setup uncertainty
 # (0.4 ns), the 5% late derate and a flop's clock-to-output and setup (about 1.3 ns).
 set synth_period_ps 11000
+# An ABC script of a grade's own, in place of ABC's script for a delay target (none for this grade)
+set synth_abc_script {}
+# Adders at least this wide mapped apart for delay, with their own ABC script (0: none)
+set synth_wrap_width 0
+set synth_wrap_abc_script {}
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer {sky130_fd_sc_hd__buf_4 A X}
 
@@ -47,6 +52,12 @@ set macro_top_step 6.9
 set macro_top_offset 5.4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+# Orientation of the four banks in row A. MX puts port 1's read data on the south edge, facing the band.
+set bank_orientation MX
+# Signal pins are placed by interface, or, where a file is named, drawn as that file gives them.
+set pins_file {}
+# Starting utilization (synthesized and scan cells plus macros, over the core) must stay below this.
+set start_utilization_max 0.465
 
 # Power grid
 set rail_width 0.48
@@ -59,6 +70,10 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # Placement
 set place_density 0.62
+# Setup uncertainty by clock before the tree, over the constraints' (none for this grade), and whether
+# detailed placement stops on a setup miss
+set pre_tree_setup_uncertainty {}
+set pre_tree_gate 0
 set signal_layer_min met1
 set signal_layer_max met4
 set repair_passes_worst 20
@@ -80,3 +95,9 @@ set hold_margin 0.1
 # Global route
 set clock_layer_min met3
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# A speed grade's flow names its own settings file in FLOW_GRADE_SETTINGS; it is read last and sets
+# only what differs from the values above. Unset, as for release 1.2, nothing here changes.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

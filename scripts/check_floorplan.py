@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Holds the placed design and the flow settings to the floorplan and scan rules.
 
-Run inside OpenROAD: openroad -python -exit scripts/check_floorplan.py [DATABASE]
+Run inside OpenROAD: openroad -python -exit scripts/check_floorplan.py [DATABASE [START]]
+
+START is the netlist's database before the floorplan (2_scan.odb, synthesized and scan cells), whose
+cells and macros over the core give the starting utilization. A grade's flow names its settings file
+in FLOW_GRADE_SETTINGS, and its values are read over the flow's.
 """
 import fnmatch
 import os
@@ -14,6 +18,7 @@ from openroad import Design, Tech
 
 root = pathlib.Path(__file__).resolve().parent.parent
 database = sys.argv[1] if len(sys.argv) > 1 else "build/flow/5_global_place.odb"
+start = sys.argv[2] if len(sys.argv) > 2 else str(pathlib.Path(database).parent / "2_scan.odb")
 failures = []
 
 
@@ -25,6 +30,9 @@ def fail(message):
 def settings():
     values = {}
     text = (root / "flow/settings.tcl").read_text()
+    grade = os.environ.get("FLOW_GRADE_SETTINGS", "")
+    if grade:
+        text += "\n" + (root / grade).read_text()
     for name, value in re.findall(r"^set (\w+) (.+)$", text, re.M):
         values[name] = value.strip().strip("{}").strip()
     return values
@@ -128,6 +136,31 @@ print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, utili
 if not 0.45 <= utilization <= 0.60:
     fail(f"utilization {utilization:.3f} outside 0.45 to 0.60")
 
+# Starting utilization: the synthesized and scan cells of the netlist before the floorplan, and the
+# macros, over the core
+start_limit = float(setting["start_utilization_max"])
+if not pathlib.Path(start).is_file():
+    fail(f"no start database {start}")
+else:
+    start_db = odb.dbDatabase.create()
+    odb.read_db(start_db, start)
+    start_block = start_db.getChip().getBlock()
+    start_dbu = start_block.getDefUnits()
+    start_cells = 0.0
+    start_macros = 0.0
+    for inst in start_block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / start_dbu / start_dbu
+        if master.isBlock():
+            start_macros += area
+        else:
+            start_cells += area
+    start_utilization = (start_cells + start_macros) / (core_width * core_height)
+    print(f"start: cells {start_cells:.0f} um2, macros {start_macros:.0f} um2, "
+          f"utilization {100 * start_utilization:.2f}% (limit below {100 * start_limit:.1f}%)")
+    if start_utilization >= start_limit:
+        fail(f"starting utilization {100 * start_utilization:.2f}% is not below {100 * start_limit:.1f}%")
+
 # Macros: all eight, inside the core with their channels, apart, fixed in place
 expected = {
     "*u_bank0.u_sram": "row_a", "*u_bank1.u_sram": "row_a", "*u_bank2.u_sram": "row_a", "*u_bank3.u_sram": "row_a",
@@ -190,8 +223,12 @@ def facing(macro, pin_prefix):
     return sides
 
 
+# Row A's banks face the band with their read data (MX) or with their write data (R0)
+bank_sides = {"MX": {"dout1": {"south"}, "din0": {"north"}}, "R0": {"dout1": {"north"}, "din0": {"south"}}}
+if setting["bank_orientation"] not in bank_sides:
+    fail(f"bank_orientation {setting['bank_orientation']} is neither MX nor R0")
 rules = {
-    "row_a": {"dout1": {"south"}, "din0": {"north"}},
+    "row_a": bank_sides.get(setting["bank_orientation"], bank_sides["MX"]),
     "row_b": {"dout1": {"north"}, "din0": {"south"}},
     "band": {"dout1": {"north"}, "din0": {"south"}},
 }
