@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/equiv/equiv.mk
 include flow/eco.mk
+include flow/grade_90mhz.mk
 
 SIGNOFF_CONFIG := signoff/karisimbi_eq.toml
 

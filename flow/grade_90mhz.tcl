@@ -1,0 +1,30 @@
+# Flow settings of the 90 MHz grade (release 2.0), read after flow/settings.tcl and
+# flow/late_settings.tcl. Only what differs from the 75 MHz grade is set here.
+
+set sdc_func constraints/karisimbi_eq_90mhz_func.sdc
+set sdc_shift constraints/karisimbi_eq_shift.sdc
+
+# Synthesis
+# ABC's own script for a delay target gave the same netlist for targets of 4, 5.5, 7 and 9 ns: its
+# mapping for delay ends before buffering, and on the unbuffered netlist its longest path is about 17 ns
+# through high-fanout nets, so no target below that changes it. The grade's script (flow/grade_90mhz.abc)
+# maps as before, then buffers high fanout and sizes gates in ABC for an 8 ns target.
+set synth_period_ps 8000
+set synth_abc_script flow/grade_90mhz.abc
+
+# Floorplan
+# The banks turn so that port 0's write data, on the south edge, faces the band where the butterfly
+# and its write registers are; port 1's read data faces the north strip, and the capture flops sit
+# beside it. Release 1.2's worst path ran from the port 0 arbitration round bank 1 to its write
+# register at the north edge.
+set bank_orientation R0
+# Release 1.2's signal pins, drawn as they are in its final database (scripts/pins_from_db.tcl)
+set pins_file grade_90mhz/pins.tcl
+
+# Placement
+# Release 1.2's 20 worst routed setup paths lost at most 0.34 ns from the placed database to the
+# routed one, apart from the two that ran round bank 0 and bank 1 (2.2 and 3.1 ns), which the turned
+# banks remove. The tree's skew and clock OCV took up to 0.24 ns of that (0.10 ns on average). Every
+# clock's setup uncertainty before the tree is raised by 0.35 ns, and placement must meet it.
+set pre_tree_setup_uncertainty {core_clk 0.683 cfg_clk 1.017 fe_clk 2.508 fec_clk 0.950}
+set pre_tree_gate 1

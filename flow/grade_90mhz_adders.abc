@@ -1,0 +1,5 @@
+strash
+&get -n
+&dch -f
+&nf -R 10
+&put
