@@ -10,16 +10,19 @@ SIGNOFF_CONFIG := signoff/karisimbi_eq.toml
 
 .PHONY: ci model-test function early
 
-# The README's test command: model tests, the function checks of the base and of the ECO, the
-# four-state reset run, the flow through global placement with its floorplan and scan rules, the scan
-# flush, and the early sign-off on the placed database. Each own check also runs once on a fault planted on purpose.
-ci: model-test function eco-function xcheck xcheck-fault ci-flow rtl-pairing rtl-pairing-fault scan-flush scan-flush-fault early route-check-fault
+# The README's test command: model tests; lock, design and bench of every configuration, with
+# coverage and mutants of the 90 MHz grade; the four-state reset run and the RTL pairing on the
+# grade's RTL; the grade's flow through global placement with its floorplan and scan rules, the scan
+# flush, and the early sign-off on its placed database. Each own check also runs once on a fault
+# planted on purpose. Release 1.2's flow is proved by make signoff, which rebuilds it to the bit.
+ci: model-test function eco-function grade-function grade-xcheck grade-xcheck-fault grade-ci-flow \
+  grade-rtl-pairing grade-rtl-pairing-fault grade-scan-flush grade-scan-flush-fault grade-early route-check-fault
 
 model-test:
 	python3 -m pytest model -q
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/ci/function
 
 early: $(FLOW_OUT)/5_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_global_place.odb --out build/ci/early

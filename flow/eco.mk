@@ -97,7 +97,7 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb
 eco-signoff: $(ECO_OUT)/final.gds
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4
 
-# CI: the ECO's function checks on the patched copy (lock, design, bench, coverage, mutants)
+# CI: the ECO's function checks on the patched copy (lock, design, bench)
 .PHONY: eco-function
 eco-function: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/eco_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/ci/eco_function
