@@ -7,7 +7,7 @@ GRADE_SRC := $(GRADE_OUT)/src
 GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade_90mhz/*.patch))
 GRADE_CONFIG := signoff/karisimbi_eq_90mhz.toml
 GRADE_SETTINGS := flow/grade_90mhz.tcl
-GRADE_FILES := $(GRADE_SETTINGS) flow/grade_90mhz.abc flow/grade_90mhz_adders.abc grade_90mhz/pins.tcl
+GRADE_FILES := $(GRADE_SETTINGS) flow/grade_90mhz.abc grade_90mhz/pins.tcl
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route-global grade-route grade-final \
   grade-gds grade-ci-flow grade-early grade-function grade-signoff grade-xcheck grade-xcheck-fault \

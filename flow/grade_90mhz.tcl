@@ -5,11 +5,11 @@ set sdc_func constraints/karisimbi_eq_90mhz_func.sdc
 set sdc_shift constraints/karisimbi_eq_shift.sdc
 
 # Synthesis
-# ABC's own script for a delay target gave the same netlist for targets of 4, 5.5, 7 and 9 ns: its
-# mapping for delay ends before buffering, and on the unbuffered netlist its longest path is about 17 ns
-# through high-fanout nets, so no target below that changes it. The grade's script (flow/grade_90mhz.abc)
-# maps as before, then buffers high fanout and sizes gates in ABC for an 8 ns target.
-set synth_period_ps 8000
+# ABC's rewriting (dc2, dch) and its area recovery turn the adders' carry trees into ripple chains of
+# maj3 and a21o cells wherever a path is shorter than its longest one, which it takes for about 10 ns
+# whatever the delay target. The grade keeps yosys's Brent-Kung carries and maps them without
+# rewriting (flow/grade_90mhz.abc), and leaves sizing and buffering to placement.
+set synth_adder_map {}
 set synth_abc_script flow/grade_90mhz.abc
 
 # Floorplan

@@ -25,11 +25,10 @@ set top karisimbi_eq
 # ABC trades delay for area up to its target, so the target is the period less the setup uncertainty
 # (0.4 ns), the 5% late derate and a flop's clock-to-output and setup (about 1.3 ns).
 set synth_period_ps 11000
+# Carry structure of the adders that yosys maps (empty: its own Brent-Kung)
+set synth_adder_map +/choices/kogge-stone.v
 # An ABC script of a grade's own, in place of ABC's script for a delay target (none for this grade)
 set synth_abc_script {}
-# Adders at least this wide mapped apart for delay, with their own ABC script (0: none)
-set synth_wrap_width 0
-set synth_wrap_abc_script {}
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer {sky130_fd_sc_hd__buf_4 A X}
 

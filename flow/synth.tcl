@@ -15,14 +15,10 @@ hierarchy -check -top $top
 # Booth multipliers and Kogge-Stone carry chains; the fine-grained ABC pass is left out, since it
 # turns adders back into ripple chains.
 synth -flatten -top $top -run :fine -noabc -booth -extra-map +/choices/kogge-stone.v
-if {$synth_wrap_width > 0} {
-  # Adders of this width and wider go into modules of their own with Brent-Kung carries, so that ABC
-  # maps each for its own delay before the rest, which its area recovery would turn into ripple carries
-  wrapcell -setattr keq_arithmetic -name {keq_alu_{A_WIDTH}_{A_SIGNED}_{B_WIDTH}_{B_SIGNED}_{Y_WIDTH}{%unused}} \
-    t:\$alu r:Y_WIDTH>=$synth_wrap_width %i
+if {$synth_adder_map eq ""} {
   synth -top $top -run fine: -noabc -booth
 } else {
-  synth -top $top -run fine: -noabc -booth -extra-map +/choices/kogge-stone.v
+  synth -top $top -run fine: -noabc -booth -extra-map $synth_adder_map
 }
 chformal -remove
 opt -purge
@@ -41,12 +37,7 @@ opt
 # ABC's own script at the slow corner. A delay-first script (map, buffer, upsize) gave twice the
 # cells, mostly nand2 and inverters, so buffering and sizing are left to placement.
 setundef -zero
-if {$synth_wrap_width > 0} {
-  tee -o $out/reports/synth_wrapped.txt select -list-mod A:keq_arithmetic
-  abc -liberty $lib_slow {*}$dont_use_args -script $synth_wrap_abc_script A:keq_arithmetic
-  abc -liberty $lib_slow {*}$dont_use_args -script $synth_abc_script $top
-  flatten
-} elseif {$synth_abc_script eq ""} {
+if {$synth_abc_script eq ""} {
   abc -liberty $lib_slow {*}$dont_use_args -D $synth_period_ps
 } else {
   abc -liberty $lib_slow {*}$dont_use_args -script $synth_abc_script

@@ -1,5 +1,0 @@
-strash
-&get -n
-&dch -f
-&nf -R 10
-&put
