@@ -146,6 +146,24 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations, DRC and LVS pass, no antenna net (both)
      - 80,647 synthesized, ECO 25 cells added, 0 moved; 2739.76 x 1966.56 um
+   * - :doc:`grade-01 <grade-01/record>`
+     - 4dc5cd4; the 90 MHz grade, first ABC script (buffers and sizes), banks turned to R0
+     - detailed placement, stopped by the gate before the tree
+     - -1.588 (pre-tree uncertainty +0.35 ns)
+     - -211.7
+     - not run
+     - not run
+     - not run
+     - 82,574 synthesized, starting utilization 46.04%; release 1.2's die
+   * - :doc:`grade-02 <grade-02/record>`
+     - 4dc5cd4 with adders of 24 bits and more mapped apart
+     - detailed placement, stopped by the gate
+     - -2.418 (+0.35 ns)
+     - -191.8
+     - not run
+     - not run
+     - not run
+     - 84,003 synthesized, 46.32%
 
 .. toctree::
    :hidden:
@@ -164,3 +182,5 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    route-08/record
    route-09/record
    route-10/record
+   grade-01/record
+   grade-02/record
