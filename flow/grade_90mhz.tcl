@@ -28,3 +28,6 @@ set pins_file grade_90mhz/pins.tcl
 # clock's setup uncertainty before the tree is raised by 0.35 ns, and placement must meet it.
 set pre_tree_setup_uncertainty {core_clk 0.683 cfg_clk 1.017 fe_clk 2.508 fec_clk 0.950}
 set pre_tree_gate 1
+# Setup repair works longer at each stage than for the 75 MHz grade
+set repair_passes_worst 40
+set repair_passes_all 20
