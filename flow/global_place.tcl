@@ -36,8 +36,12 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 
 # Setup repair with ideal clocks: the worst path first, then a few passes over every violation
-repair_timing -setup -repair_tns 0 -max_passes $repair_passes_worst
-repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all
+set margin_args {}
+if {$place_setup_margin > 0} {
+  lappend margin_args -setup_margin $place_setup_margin
+}
+repair_timing -setup -repair_tns 0 -max_passes $repair_passes_worst {*}$margin_args
+repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all {*}$margin_args
 global_connect
 
 check_supplies -floorplanning

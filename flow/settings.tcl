@@ -73,6 +73,8 @@ set place_density 0.62
 # detailed placement stops on a setup miss
 set pre_tree_setup_uncertainty {}
 set pre_tree_gate 0
+# Setup margin of the placement's timing repair
+set place_setup_margin 0
 set signal_layer_min met1
 set signal_layer_max met4
 set repair_passes_worst 20
