@@ -164,6 +164,24 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - 84,003 synthesized, 46.32%
+   * - :doc:`grade-03 <grade-03/record>`
+     - dba4ef8; Brent-Kung carries mapped without ABC's rewriting or sizing
+     - detailed placement (gate); tree and global route by hand past the gate
+     - -0.524 placed (+0.35 ns); -0.140 after the tree; -0.689 at global route
+     - -3.3; -0.4; -10.4
+     - +0.053 at ss after the tree
+     - 0
+     - not run
+     - 72,549 synthesized, 46.34%
+   * - :doc:`grade-04 <grade-04/record>`
+     - 3150912; setup repair passes doubled
+     - detailed placement, stopped by the gate
+     - -0.123 (+0.35 ns)
+     - -1.3
+     - not run
+     - not run
+     - not run
+     - 72,549 synthesized, 46.34%
 
 .. toctree::
    :hidden:
@@ -184,3 +202,5 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    route-10/record
    grade-01/record
    grade-02/record
+   grade-03/record
+   grade-04/record
