@@ -182,6 +182,24 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - 72,549 synthesized, 46.34%
+   * - :doc:`grade-05 <grade-05/record>`
+     - 539c0ce with a placement repair margin of 0.1 ns
+     - detailed placement, stopped by the gate
+     - -0.132 (+0.35 ns)
+     - -0.3
+     - not run
+     - not run
+     - not run
+     - 72,549 synthesized, 46.34%
+   * - :doc:`grade-06 <grade-06/record>`
+     - 539c0ce with slow four-input cells barred from synthesis
+     - detailed placement, stopped by the gate
+     - -0.260 (+0.35 ns)
+     - -2.3
+     - not run
+     - not run
+     - not run
+     - 72,708 synthesized, 46.38%
 
 .. toctree::
    :hidden:
@@ -204,3 +222,5 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-02/record
    grade-03/record
    grade-04/record
+   grade-05/record
+   grade-06/record
