@@ -383,6 +383,48 @@ feeds ``locked_previous`` in the scan chain, up to 0.091 ns earlier; no other ou
 than 0.05 ns. The models' port arcs agree with the block's own timing within 0.000 ns at ss and ff
 and 0.001 ns at tt over 54 arcs, as for release 1.1.
 
+Release 2.0, the 90 MHz grade
+-----------------------------
+
+Release 2.0 is the same block with a 90 MHz core for 6.952 Msym/s channels, and drops into the same
+place as release 1.2: the same die, the same signal pins in the same places and order (drawn from
+release 1.2's final database), the supply pins at the ends of the same met5 straps, and the same
+register map, ``lock_lost`` included. The chip provides these clocks, with the same relations as
+above:
+
+==============  ==========  ===================================================================
+port            period      relation
+==============  ==========  ===================================================================
+``core_clk``    11.111 ns   chip clock generator, 90 MHz
+``cfg_clk``     22.222 ns   the generator's divide-by-two of ``core_clk``, edge-aligned
+``fe_clk``      71.922 ns   front end's sample clock, 13.904 MHz, asynchronous
+``fec_clk``     20 ns       decoder's clock, asynchronous
+==============  ==========  ===================================================================
+
+The port budgets are those of release 1.2 in nanoseconds (``fe_t*`` 42 ns, ``axil_*`` 11 ns,
+``sym_*`` 10 ns), so the devices on the other side need no change. The power manager's sequences
+keep their counts of clock edges, and their times scale with the core clock:
+
+==============================================  ===================  ===================
+step                                            75 MHz               90 MHz
+==============================================  ===================  ===================
+``core_rst_n`` and ``cfg_rst_n``, shortest      53.3 ns              44.4 ns
+``fe_rst_n`` and ``fec_rst_n``, shortest        20 ns                16.7 ns
+acknowledge after a request inside a slot       at most 801 cycles   at most 801 cycles
+                                                (10.7 us)            (8.9 us)
+first symbol after a core reset                 about 2,020 cycles   about 2,020 cycles
+                                                (26.9 us)            (22.4 us)
+first new symbol after a restart                about 1,120 cycles   about 1,120 cycles
+                                                (14.9 us)            (12.4 us)
+==============================================  ===================  ===================
+
+A block of 128 samples at 13.904 Msps lasts 9.21 us, so the first symbol after a core reset comes
+2.4 blocks of samples after the first sample, inside the three blocks allowed, as at 75 MHz.
+
+The grade has no routed database yet, so its power, IR drop and hand-off views are not given here.
+They will be written from its final database by the same ``make views``, with its own constraints
+(``constraints/karisimbi_eq_90mhz_func.sdc``) in the SDC views.
+
 Power
 -----
 

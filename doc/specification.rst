@@ -551,6 +551,113 @@ block adds data activity on top. With the short ungated trunk included, we expec
 power to be a few percent of full load, against the limit of 15%. This is an estimate, and the
 figure is to be measured from the stopped simulation.
 
+Speed grade: 90 MHz
+-------------------
+
+Release 2.0 is the same block with a 90 MHz core, for EuroDOCSIS (Annex A) channels at 6.952
+Msym/s, whose front end delivers 13.904 Msps. It has release 1.2's function, with the
+``lock_lost`` bit, the same outline and the same pins in the same places, so the chip can place
+either grade. Its sign-off configuration is ``signoff/karisimbi_eq_90mhz.toml``, and the names of
+clocks, modes and ports do not change.
+
+=============  ============  ===========  ===========  =================================
+clock          port          75 MHz (ns)  90 MHz (ns)  setup uncertainty at 90 MHz (ns)
+=============  ============  ===========  ===========  =================================
+core           ``core_clk``  13.333       11.111       0.333
+configuration  ``cfg_clk``   26.667       22.222       0.667
+front end      ``fe_clk``    93.284       71.922       2.158
+FEC            ``fec_clk``   20           20           0.60
+scan shift     every clock   40           40           1.20
+=============  ============  ===========  ===========  =================================
+
+Setup uncertainty is again 3% of each period and hold uncertainty 50 ps. The port budgets keep
+their absolute values (``fe_t*`` 42 ns, ``axil_*`` 11 ns, ``sym_*`` 10 ns), because they come from
+the devices on the other side, and ``pm_stop_ack`` keeps 40% of the core period. The grade's
+functional constraints are ``constraints/karisimbi_eq_90mhz_func.sdc``, which differs from the
+75 MHz file only in these periods and uncertainties. Scan shift is the same 25 MHz in both grades,
+so the grade uses the 75 MHz shift constraints. Every other target holds at the grade's clocks:
+setup and hold in both modes at ss, tt and ff with 5% OCV, recovery and removal, a core insertion
+delay of at most 3.5 ns at ss, skew of at most 0.7 ns, the clock-pin slew, stopped-channel power
+of at most 15% of full load (now at 90 MHz), and 3% static IR drop.
+
+Throughput
+~~~~~~~~~~
+
+A block of 128 new samples at 13.904 Msps takes 128 x 90 / 13.904 = 828.5 core cycles. The 75 MHz
+grade has 840 cycles against a need of 895.5, a rate margin of 6.6%, which is what lets the
+engine catch up after the FEC has held it. The grade keeps that margin, 828.5 / 1.066 = 777
+cycles, so ``FIGURE block_cycles`` of the throughput run at the grade's core period may be at most
+777. Release 1.2's RTL measures 775 at 11.111 ns, so a change that adds a cycle to the slot must
+pay it back inside the slot. A limit of 828 would leave the engine only 0.08 samples a slot to
+catch up with, and the input FIFO and the spare ring segment would take about 1,700 slots to drain
+after a pause.
+
+Latency
+~~~~~~~
+
+A block's update still applies no later than the second following block. A symbol is 90 / 6.952 =
+12.95 core cycles, so a DFE decision must reach the next symbol's slicer input within 12 cycles.
+That bound is loose. Phase B fits 64 symbols at four cycles each into its 256 cycles, so every
+back-end loop (DFE, carrier loop, slicer) keeps its four cycles a symbol. A fifth cycle would cost
+64 cycles a block and put the slot near 839, over 777, which the throughput run shows.
+
+Area
+~~~~
+
+The grade keeps the 75 MHz outline and its 46% rule. Its starting utilization, the synthesized
+and scan cells and the macros over the core, must stay below 46.5%. That leaves about 24,000 um2
+of cell area beyond release 1.2's for faster structures and any pipeline register. The
+synthesized count stays at most 85,000 cells. Buffering and sizing by the placement and route
+repairs come after the start and are bounded only by a placed density that routes.
+``scripts/check_floorplan.py`` gives the starting utilization from the netlist before the
+floorplan and fails at 46.5% or more, and ``make check-floorplan`` also runs it on a netlist with
+40,000 um2 of cells added, which it must reject.
+
+Drop-in
+~~~~~~~
+
+The die (2,739.76 x 1,966.56 um), the eight macros and every signal pin are release 1.2's. The
+grade's floorplan draws each pin from ``grade_90mhz/pins.tcl``, which
+``scripts/pins_from_db.tcl`` writes from release 1.2's final database, and the supply pins are the
+ends of the same met5 straps. Sign-off's ``[frozen]`` table holds ports, pin shapes, pin order and
+outline against release 1.2's final database. Macro places and orientations, regions, the grid's
+detail and the clock tree inside the outline are the grade's own.
+
+Synthesis and floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed with the grade's constraints, release 1.2's routed database (route-10) misses setup at ss on
+1,217 endpoints, by up to 1.947 ns (``scripts/endpoint_slack.tcl`` with its extracted parasitics).
+Most of those paths are adders that ABC had mapped as ripple chains of ``maj3`` and
+``a21o`` cells, about 0.7 ns a stage at ss. ABC's rewriting and its area recovery relax every path
+to the longest one that it sees, and no delay target from 4 to 9 ns changed its netlist. The grade
+therefore keeps yosys's Brent-Kung carries and maps them with ABC without rewriting and without
+sizing (``flow/grade_90mhz.abc``), and leaves buffering and sizing to placement. On release 1.2's
+RTL that netlist has 72,549 cells, fewer than release 1.2's, and a starting utilization of 46.34%.
+
+One RTL change follows from the placed reports (runs grade-03 to grade-05 under ``runs/``). The
+twiddle multipliers' half products were the worst endpoints of each placement, about 10.1 ns of
+cells from the twiddle register, of which 0.7 ns recoded the twiddle byte into radix-4 digits,
+while the twiddle registers had 3.9 ns or more to spare. The grade's twiddle table therefore
+registers the digits of each byte (five for the low byte, four for the high byte, each as
+negative, two and one), and the multiplier builds its rows from them. No cycle is added, and
+every back-end loop is release 1.2's. The change is a patch applied after the ECO's
+(``grade_90mhz/rtl_twiddle_digits.patch``), so ``rtl/`` stays frozen. It adds 72 flops, and the
+grade's netlist has 74,192 cells at a starting utilization of 46.28%.
+
+The second cause was distance. Release 1.2's worst path ran from the port 0 arbitration round
+bank 1 to the bank write register at the north edge. The grade turns the four banks of row A to
+R0, so port 0's write data and its write registers face the band, where the butterfly and the
+error loader are, and port 1's read data faces the north strip. The read capture flops stay beside
+the read pins, and the path from them to the lane rotation has a whole cycle and only a
+multiplexer. Every other macro stays where release 1.2 has it.
+
+Before the clock tree, every clock's setup uncertainty is raised by 0.35 ns (0.683 ns on
+``core_clk``), and detailed placement stops unless its setup slack at ss is zero or better.
+Release 1.2's 20 worst routed paths lost at most 0.34 ns from the placed database to the routed
+one, apart from the two that detoured round a bank (2.2 and 3.1 ns), which the turned banks
+remove. The tree's skew and clock OCV took up to 0.24 ns of that, 0.10 ns on average.
+
 Checks beyond sign-off
 ----------------------
 
@@ -566,9 +673,10 @@ database, every corner; clock slew             each domain and between core and
 standard-cell power with the channel stopped   15% of full load                                ``make power-ratio``
 scan flush through every chain, final netlist  every chain shifts its pattern through          ``make scan-flush``
 four-state simulation after reset (Icarus)     no unknown control output                       ``make xcheck``
-floorplan and scan rules, in CI                utilization, keep-outs, pin sides, macro        ``make check-floorplan``
-                                               orientation, chains, routing layers
-``FIGURE block_cycles`` from the testbench     840 cycles                                      sign-off goals
+floorplan and scan rules, in CI                utilization, starting utilization below 46.5%,  ``make check-floorplan``
+                                               keep-outs, pin sides, macro orientation,
+                                               chains, routing layers
+``FIGURE block_cycles`` from the testbench     840 cycles (777 in the 90 MHz grade)            sign-off goals
 =============================================  ==============================================  ======================
 
 Each script fails when it cannot run, and is run once on a copy broken on purpose, where it must
