@@ -206,6 +206,7 @@ to ``make signoff``, so route-09 gives no result for them.
        netlist. It counts ``cfg_clk`` with its master ``core_clk``, so it does not judge these
        synchronizers, and the bench runs stand for them
 
+
 One request was not adopted. Two reviewers asked to lower the cell ceiling of 76,000. The limit
 is a ceiling at twice the estimate, because synthesis settings alone move the count by half. The
 plan sets ``DFE_TAPS`` after the first synthesis to come nearest the planned 38,000 cells, and
@@ -213,3 +214,81 @@ our own count reports the size at every synthesis. The frozen RTL synthesizes to
 at the lowest setting, so the sign-off limits now take that count as the planned size (81,000 cells,
 with a goal of at most 85,000), and the die size section of :doc:`specification` gives the count by
 unit.
+
+90 MHz grade
+------------
+
+Rows S1 to S4 are faults found in the first draft of the 90 MHz grade (release 2.0), each with
+the rule that now prevents it. Their status gives the runs of that grade recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - S1
+     - The cell growth allowed by the first draft did not fit the fixed outline at 46%. The
+       outline holds 0.71 mm2 of cells and 1.71 mm2 of macros at 46.0%. A count of 97,000 at
+       release 1.2's 8.8 um2 a cell is about 0.85 mm2, a starting utilization of 48.7%, and a
+       delay-driven mapping uses larger cells than that.
+     - high
+     - The grade keeps the outline and the 46% rule. The synthesized and scan cells and the
+       macros must stay below 46.5% of the core, which leaves about 24,000 um2 for faster
+       structures and pipeline registers, and the synthesized count stays at most 85,000.
+       Buffering and sizing by the placement and route repairs come after the start.
+     - ``make check-floorplan`` on the grade's placed database gives the starting utilization
+       and fails at 46.5% or more. It also runs on the netlist with 40,000 um2 of cells added,
+       which it must reject. The synthesis log gives count and area at every synthesis.
+     - the rule stands in ``make check-floorplan``. In CI on a clean clone of 5903b1e the check
+       passed on the grade's placed database at 46.28% and failed on the netlist with 40,000 um2
+       added (47.04%). Runs grade-01 to grade-07 start between 46.04% and 46.38%, with 72,549 to
+       84,003 synthesized cells
+   * - S2
+     - A limit of 828 cycles a block left no margin for catching up. An FEC pause fills the
+       spare ring segment and the input FIFO (144 samples). At 775 cycles a slot the engine
+       gains 8.3 samples a slot and clears them in 18 slots. At 828 it gains 0.08 and needs about
+       1,700 slots (16 ms), and any further pause then lowers ``fe_tready`` at once.
+     - medium
+     - The grade keeps the 75 MHz grade's 6.6% rate margin, at most 777 cycles a block. A change
+       that adds cycles to the slot must pay them back inside it.
+     - ``FIGURE block_cycles`` of ``test=throughput`` at the grade's core period, held to 777 by
+       the grade's limits, and ``test=fec_stall`` (1 us and 10 us pauses at the start of phase B)
+       at the grade's clocks against the model.
+     - ``test=throughput`` measures 775 cycles a block at 11.111 ns, and ``test=fec_stall`` passes
+       at the grade's clocks, both on the grade's RTL with its twiddle patch (lock, design, bench,
+       coverage and mutants, in CI). No netlist of the grade has been simulated
+   * - S3
+     - A 12-cycle DFE rule allowed a back-end loop that overflows phase B. Phase B fits 64
+       symbols at four cycles each into 256 cycles. A register added to the DFE or carrier loop
+       makes it five cycles, which passes a 12-cycle rule, but phase B then needs 320 cycles and
+       the slot becomes about 839.
+     - medium
+     - Every back-end loop keeps four cycles a symbol, and back-end timing is met by retiming
+       within those cycles. The 12-cycle bound stays in :doc:`specification` as the outer limit.
+     - :doc:`specification` (Speed grade, Latency) states the four-cycle loop. ``block_cycles`` of
+       the throughput run at the grade's clocks, which a fifth loop cycle would push to about
+       839.
+     - stated in :doc:`specification`. The grade's one RTL change, the twiddle digits, adds no
+       cycle, so every loop is release 1.2's (775 cycles a block)
+   * - S4
+     - A placed gate at -5% of the period passes paths that fail after the tree. A path at
+       -0.556 ns placed, between sinks on different branches, can lose up to 0.7 ns of skew and
+       about 0.17 ns of clock OCV on the unshared 1.7 ns of tree, and end near -1.4 ns.
+     - low
+     - The gate before the tree is a placed setup slack of zero or better at ss, with every
+       clock's setup uncertainty raised by 0.35 ns. Release 1.2's 20 worst routed paths lost at
+       most 0.34 ns from placement to the routed database, apart from two that detoured round a
+       bank (2.2 and 3.1 ns), which the grade's floorplan removes. The tree took up to 0.24 ns
+       of that.
+     - The detailed placement stage of the grade stops with an error when its setup slack at ss
+       is below zero, and prints its WNS and TNS. Each placement record gives the uncertainty
+       used, the placed WNS and TNS, and their change after the tree and after routing.
+     - gate in the grade's detailed placement. It has stopped every placement so far, the closest
+       grade-07 at -0.083 ns. In grade-03, built past the gate by hand, the placement stood at
+       about -0.17 ns with the specified uncertainty and the tree ended at -0.140 ns, so the
+       0.35 ns raise was more than that placement lost
