@@ -51,6 +51,23 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_legal
+
+# A grade's setup repair by sizing alone on the legal placement, legalized again after each round
+# until the setup slack is met. With buffering the legalizer's moves had undone the repair (-0.037
+# ns before, -0.154 to -0.555 ns after, run grade-04's record), and sizing moves little.
+for {set round 1} {$round <= $detail_place_sizing_rounds} {incr round} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -max_passes $repair_passes_all -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -setup_margin 0.05
+  detailed_placement
+  check_legal
+  estimate_parasitics -placement
+  set round_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Sizing repair, round %d: setup slack %.3f ns after legalization" $round $round_slack]
+  if {$round_slack >= 0} {
+    break
+  }
+}
 global_connect
 
 check_supplies

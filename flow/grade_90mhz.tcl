@@ -31,6 +31,7 @@ set pre_tree_gate 1
 # Setup repair works longer at each stage than for the 75 MHz grade
 set repair_passes_worst 40
 set repair_passes_all 20
-# The placement's repair aims 0.1 ns beyond the gate, since legalization and the last repair passes
-# leave the worst endpoints a little short of the target
-set place_setup_margin 0.1
+# The placement's repair aims 0.2 ns beyond the gate, and detailed placement sizes again after
+# legalization, which cost 0.07 to 0.11 ns on the bin unit's product (runs grade-07 and grade-08)
+set place_setup_margin 0.2
+set detail_place_sizing_rounds 4

@@ -75,6 +75,8 @@ set pre_tree_setup_uncertainty {}
 set pre_tree_gate 0
 # Setup margin of the placement's timing repair
 set place_setup_margin 0
+# Rounds of setup repair by sizing after detailed placement
+set detail_place_sizing_rounds 0
 set signal_layer_min met1
 set signal_layer_max met4
 set repair_passes_worst 20
