@@ -653,7 +653,9 @@ the read pins, and the path from them to the lane rotation has a whole cycle and
 multiplexer. Every other macro stays where release 1.2 has it.
 
 Before the clock tree, every clock's setup uncertainty is raised by 0.35 ns (0.683 ns on
-``core_clk``), and detailed placement stops unless its setup slack at ss is zero or better.
+``core_clk``), and detailed placement stops unless its setup slack at ss is zero or better. The
+placement's repair aims 0.2 ns beyond that, and after legalization detailed placement repairs by
+sizing alone and legalizes again, since legalization took back up to 0.11 ns of the repair.
 Release 1.2's 20 worst routed paths lost at most 0.34 ns from the placed database to the routed
 one, apart from the two that detoured round a bank (2.2 and 3.1 ns), which the turned banks
 remove. The tree's skew and clock OCV took up to 0.24 ns of that, 0.10 ns on average.
