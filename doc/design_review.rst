@@ -288,7 +288,7 @@ the rule that now prevents it. Their status gives the runs of that grade recorde
      - The detailed placement stage of the grade stops with an error when its setup slack at ss
        is below zero, and prints its WNS and TNS. Each placement record gives the uncertainty
        used, the placed WNS and TNS, and their change after the tree and after routing.
-     - gate in the grade's detailed placement. It has stopped every placement so far, the closest
-       grade-07 at -0.083 ns. In grade-03, built past the gate by hand, the placement stood at
-       about -0.17 ns with the specified uncertainty and the tree ended at -0.140 ns, so the
-       0.35 ns raise was more than that placement lost
+     - gate in the grade's detailed placement. It stopped grade-01 to grade-08; grade-09 and
+       grade-10 passed it (+0.053 and +0.027 ns). Grade-10 then ended at +0.070 ns after the
+       tree and +0.038 ns at sign-off (ss), so it lost less than the 0.35 ns raise. In grade-03,
+       built past the gate by hand, the tree ended at -0.140 ns from about -0.17 ns placed

@@ -421,8 +421,9 @@ first new symbol after a restart                about 1,120 cycles   about 1,120
 A block of 128 samples at 13.904 Msps lasts 9.21 us, so the first symbol after a core reset comes
 2.4 blocks of samples after the first sample, inside the three blocks allowed, as at 75 MHz.
 
-The grade has no routed database yet, so its power, IR drop and hand-off views are not given here.
-They will be written from its final database by the same ``make views``, with its own constraints
+The grade's first routed database (run grade-10) is not signed off, and its power and hand-off
+views have not been made, so they are not given here. They will be written from its final
+database by the same ``make views``, with its own constraints
 (``constraints/karisimbi_eq_90mhz_func.sdc``) in the SDC views.
 
 Power

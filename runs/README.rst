@@ -200,6 +200,42 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - 72,708 synthesized, 46.38%
+   * - :doc:`grade-07 <grade-07/record>`
+     - a78ee89; the twiddle-digit RTL patch, repair margin 0.1 ns
+     - detailed placement (gate); tree and global route by hand past the gate, detailed route stopped
+     - -0.083 placed (+0.35 ns); -0.005 after the tree; -0.225 at global route
+     - -0.1; -0.005; -2.5
+     - +0.053 at ss after the tree
+     - 0
+     - not run
+     - 74,192 synthesized, 46.28%
+   * - :doc:`grade-08 <grade-08/record>`
+     - a78ee89 with a repair margin of 0.2 ns
+     - detailed placement, stopped by the gate
+     - -0.040 (+0.35 ns)
+     - -0.06
+     - not run
+     - not run
+     - not run
+     - 74,192 synthesized, 46.28%
+   * - :doc:`grade-09 <grade-09/record>`
+     - grade-08's global placement, sizing rounds after legalization by hand
+     - detailed placement, gate passed; tree, global route stopped
+     - +0.053 (+0.35 ns); +0.003 after the tree
+     - 0
+     - not run
+     - not run
+     - not run
+     - 74,192 synthesized, 46.28%
+   * - :doc:`grade-10 <grade-10/record>`
+     - 25d4227
+     - GDS; sign-off run with electrical and gatesim failed, DRC not ended at landing
+     - +0.027 placed (+0.35 ns); +0.038 at sign-off (ss)
+     - 0
+     - +0.048 at ff
+     - 0
+     - 0 router violations, LVS pass, no antenna net; DRC not ended
+     - 74,192 synthesized, 46.28%
 
 .. toctree::
    :hidden:
@@ -224,3 +260,7 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-04/record
    grade-05/record
    grade-06/record
+   grade-07/record
+   grade-08/record
+   grade-09/record
+   grade-10/record
