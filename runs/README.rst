@@ -229,12 +229,12 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 74,192 synthesized, 46.28%
    * - :doc:`grade-10 <grade-10/record>`
      - 25d4227
-     - GDS; sign-off run with electrical and gatesim failed, DRC not ended at landing
+     - GDS and sign-off: SIGNOFF FAIL (27 passed; failed gatesim, electrical, record)
      - +0.027 placed (+0.35 ns); +0.038 at sign-off (ss)
      - 0
      - +0.048 at ff
      - 0
-     - 0 router violations, LVS pass, no antenna net; DRC not ended
+     - 0 router violations, DRC and LVS pass, no antenna net
      - 74,192 synthesized, 46.28%
 
 .. toctree::

@@ -66,9 +66,13 @@ Sign-off
 --------
 
 ``signoff run signoff/karisimbi_eq_90mhz.toml -j 8 --out build/signoff_grade10`` on the final
-database, from 06:37 UTC. At landing (07:15 UTC) its DRC deck and the checks after it (goals,
-record and the project items) had not ended, so the run has no verdict line here. Two checks had
-already failed, so it cannot end in SIGNOFF PASS:
+database, from 06:37 UTC, 2,212 s. It ended::
+
+    SIGNOFF FAIL karisimbi_eq_90mhz (not signed off): 27 passed; failed: gatesim, electrical, record; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable because the run was made in a copy outside the project's
+checkout. The record check compares the run's main figures with ``runs/signoff.csv``, which holds
+release 1.1's, and the grade has no row there yet. The other two:
 
 * electrical: slew 1.039 ns against 1.0 ns on four pins at ss in both modes (``_129040_/A`` and
   ``ANTENNA_3694/DIODE`` are the worst), on a net that a diode of the repair stage's antenna rounds
@@ -80,7 +84,7 @@ already failed, so it cannot end in SIGNOFF PASS:
 Passed: design, size, structure, bench (18 of 18), equiv, placement, antenna, crossings, frozen
 (4 of 4: ports, pins, pin order and outline against release 1.2), grid, coverage, parasitics,
 slack (42 of 42), corners, macros, power, constrained, exceptions, clocks, sdc, routing, ir,
-mutants, lvs and rtl.
+mutants, lvs, rtl, drc and goals (3 of 3: ``block_cycles`` 775 of 777, synthesized cells, die).
 
 Worst slack from the sign-off's timing runs (ns):
 
