@@ -7,6 +7,11 @@ include flow/eco.mk
 include flow/grade_90mhz.mk
 
 SIGNOFF_CONFIG := signoff/karisimbi_eq.toml
+# Folder of the own checks' results, the functional constraints that the clock and power checks read,
+# and the core and front-end periods of the power check's runs: a grade's under make signoff
+CHECK_OUT ?= build
+CHECK_SDC ?= constraints/karisimbi_eq_func.sdc
+POWER_CLOCKS ?=
 
 .PHONY: ci model-test function early
 
@@ -42,19 +47,19 @@ route-check-fault:
 XCHECK_RTL_ROOT ?= .
 
 xcheck:
-	python3 scripts/xcheck.py --rtl-root $(XCHECK_RTL_ROOT)
+	python3 scripts/xcheck.py --rtl-root $(XCHECK_RTL_ROOT) --out $(CHECK_OUT)/xcheck
 
 # The same run on a copy of the RTL with a reset removed must end in XCHECK FAIL
 xcheck-fault:
-	rm -rf build/xcheck/fault
-	mkdir -p build/xcheck/fault
-	cp -r $(XCHECK_RTL_ROOT)/rtl build/xcheck/fault/
-	patch -p1 -d build/xcheck/fault < tests/faults/xcheck_fifo_read_pointer.patch
-	if python3 scripts/xcheck.py --rtl-root build/xcheck/fault --out build/xcheck/fault \
-	  > build/xcheck/fault/xcheck.log 2>&1; then \
-	  cat build/xcheck/fault/xcheck.log; echo "xcheck passed the RTL with a reset removed"; exit 1; fi
-	cat build/xcheck/fault/xcheck.log
-	tail -n 1 build/xcheck/fault/sim.log | grep "^XCHECK FAIL first unknown"
+	rm -rf $(CHECK_OUT)/xcheck/fault
+	mkdir -p $(CHECK_OUT)/xcheck/fault
+	cp -r $(XCHECK_RTL_ROOT)/rtl $(CHECK_OUT)/xcheck/fault/
+	patch -p1 -d $(CHECK_OUT)/xcheck/fault < tests/faults/xcheck_fifo_read_pointer.patch
+	if python3 scripts/xcheck.py --rtl-root $(CHECK_OUT)/xcheck/fault --out $(CHECK_OUT)/xcheck/fault \
+	  > $(CHECK_OUT)/xcheck/fault/xcheck.log 2>&1; then \
+	  cat $(CHECK_OUT)/xcheck/fault/xcheck.log; echo "xcheck passed the RTL with a reset removed"; exit 1; fi
+	cat $(CHECK_OUT)/xcheck/fault/xcheck.log
+	tail -n 1 $(CHECK_OUT)/xcheck/fault/sim.log | grep "^XCHECK FAIL first unknown"
 
 .PHONY: scan-flush scan-flush-fault
 
@@ -62,26 +67,26 @@ xcheck-fault:
 SCAN_FLUSH_DATABASE ?= $(FLOW_OUT)/5_global_place.odb
 
 scan-flush: $(SCAN_FLUSH_DATABASE)
-	@mkdir -p build/scan_flush
-	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=build/scan_flush \
-	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee build/scan_flush/netlist.log
-	@test -s build/scan_flush/karisimbi_eq.v
-	python3 tests/scan/run_flush.py build/scan_flush/karisimbi_eq.v build/scan_flush/chains.txt \
-	  --work build/scan_flush/work 2>&1 | tee build/scan_flush/flush.log
-	tail -n 1 build/scan_flush/flush.log | grep -q "^SCAN FLUSH PASS"
+	@mkdir -p $(CHECK_OUT)/scan_flush
+	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=$(CHECK_OUT)/scan_flush \
+	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee $(CHECK_OUT)/scan_flush/netlist.log
+	@test -s $(CHECK_OUT)/scan_flush/karisimbi_eq.v
+	python3 tests/scan/run_flush.py $(CHECK_OUT)/scan_flush/karisimbi_eq.v $(CHECK_OUT)/scan_flush/chains.txt \
+	  --work $(CHECK_OUT)/scan_flush/work 2>&1 | tee $(CHECK_OUT)/scan_flush/flush.log
+	tail -n 1 $(CHECK_OUT)/scan_flush/flush.log | grep -q "^SCAN FLUSH PASS"
 
 # The same flush with one scan input of chain 16 tied low must fail on that chain alone
 scan-flush-fault: $(SCAN_FLUSH_DATABASE)
-	@mkdir -p build/scan_flush
-	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=build/scan_flush \
-	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee build/scan_flush/netlist.log
-	python3 tests/faults/scan_tie_input.py build/scan_flush/karisimbi_eq.v build/scan_flush/chain_members.txt 16 \
-	  build/scan_flush/fault/karisimbi_eq.v
-	if python3 tests/scan/run_flush.py build/scan_flush/fault/karisimbi_eq.v build/scan_flush/chains.txt \
-	  --work build/scan_flush/fault/work > build/scan_flush/fault/flush.log 2>&1; then \
-	  cat build/scan_flush/fault/flush.log; echo "the scan flush passed a chain broken on purpose"; exit 1; fi
-	grep "^chain\|^SCAN FLUSH" build/scan_flush/fault/flush.log
-	tail -n 1 build/scan_flush/fault/flush.log | grep -x "SCAN FLUSH FAIL chain 16"
+	@mkdir -p $(CHECK_OUT)/scan_flush
+	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=$(CHECK_OUT)/scan_flush \
+	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee $(CHECK_OUT)/scan_flush/netlist.log
+	python3 tests/faults/scan_tie_input.py $(CHECK_OUT)/scan_flush/karisimbi_eq.v $(CHECK_OUT)/scan_flush/chain_members.txt 16 \
+	  $(CHECK_OUT)/scan_flush/fault/karisimbi_eq.v
+	if python3 tests/scan/run_flush.py $(CHECK_OUT)/scan_flush/fault/karisimbi_eq.v $(CHECK_OUT)/scan_flush/chains.txt \
+	  --work $(CHECK_OUT)/scan_flush/fault/work > $(CHECK_OUT)/scan_flush/fault/flush.log 2>&1; then \
+	  cat $(CHECK_OUT)/scan_flush/fault/flush.log; echo "the scan flush passed a chain broken on purpose"; exit 1; fi
+	grep "^chain\|^SCAN FLUSH" $(CHECK_OUT)/scan_flush/fault/flush.log
+	tail -n 1 $(CHECK_OUT)/scan_flush/fault/flush.log | grep -x "SCAN FLUSH FAIL chain 16"
 
 .PHONY: clock-check clock-check-fault
 
@@ -90,23 +95,23 @@ scan-flush-fault: $(SCAN_FLUSH_DATABASE)
 CLOCK_CHECK_DATABASE ?= $(FLOW_OUT)/final.odb
 
 clock-check:
-	@mkdir -p build/clock_check
-	python3 scripts/clock_check.py $(CLOCK_CHECK_DATABASE) --kit $(FLOW_OUT)/kit --out build/clock_check \
-	  2>&1 | tee build/clock_check/check.log
+	@mkdir -p $(CHECK_OUT)/clock_check
+	python3 scripts/clock_check.py $(CLOCK_CHECK_DATABASE) --kit $(FLOW_OUT)/kit --sdc $(CHECK_SDC) --out $(CHECK_OUT)/clock_check \
+	  2>&1 | tee $(CHECK_OUT)/clock_check/check.log
 
 # The same check on a copy with one core_clk flop behind four delay cells must fail on that flop's skew
 clock-check-fault:
-	rm -rf build/clock_check/fault
-	mkdir -p build/clock_check/fault
-	CLOCK_FAULT_DATABASE=$(CLOCK_CHECK_DATABASE) CLOCK_FAULT_OUT=build/clock_check/fault \
-	  openroad -no_init -exit tests/faults/clock_check_delay_leaf.tcl 2>&1 | tee build/clock_check/fault/delay.log
-	@test -s build/clock_check/fault/delayed.odb
-	if python3 scripts/clock_check.py build/clock_check/fault/delayed.odb --kit $(FLOW_OUT)/kit \
-	  --out build/clock_check/fault > build/clock_check/fault/check.log 2>&1; then \
-	  cat build/clock_check/fault/check.log; echo "the clock check passed a flop delayed on purpose"; exit 1; fi
-	cat build/clock_check/fault/report.txt
-	grep -F " $$(cat build/clock_check/fault/delayed_pin.txt)" build/clock_check/fault/report.txt | grep "^core_clk"
-	tail -n 1 build/clock_check/fault/report.txt | grep "^CLOCK CHECK FAIL .*core_clk skew"
+	rm -rf $(CHECK_OUT)/clock_check/fault
+	mkdir -p $(CHECK_OUT)/clock_check/fault
+	CLOCK_FAULT_DATABASE=$(CLOCK_CHECK_DATABASE) CLOCK_FAULT_OUT=$(CHECK_OUT)/clock_check/fault \
+	  openroad -no_init -exit tests/faults/clock_check_delay_leaf.tcl 2>&1 | tee $(CHECK_OUT)/clock_check/fault/delay.log
+	@test -s $(CHECK_OUT)/clock_check/fault/delayed.odb
+	if python3 scripts/clock_check.py $(CHECK_OUT)/clock_check/fault/delayed.odb --kit $(FLOW_OUT)/kit --sdc $(CHECK_SDC) \
+	  --out $(CHECK_OUT)/clock_check/fault > $(CHECK_OUT)/clock_check/fault/check.log 2>&1; then \
+	  cat $(CHECK_OUT)/clock_check/fault/check.log; echo "the clock check passed a flop delayed on purpose"; exit 1; fi
+	cat $(CHECK_OUT)/clock_check/fault/report.txt
+	grep -F " $$(cat $(CHECK_OUT)/clock_check/fault/delayed_pin.txt)" $(CHECK_OUT)/clock_check/fault/report.txt | grep "^core_clk"
+	tail -n 1 $(CHECK_OUT)/clock_check/fault/report.txt | grep "^CLOCK CHECK FAIL .*core_clk skew"
 
 .PHONY: power-ratio power-ratio-fault
 
@@ -115,42 +120,62 @@ clock-check-fault:
 POWER_DATABASE ?= $(FLOW_OUT)/final.odb
 
 power-ratio:
-	python3 scripts/power_ratio.py $(POWER_DATABASE) --kit $(FLOW_OUT)/kit --out build/power
+	python3 scripts/power_ratio.py $(POWER_DATABASE) --kit $(FLOW_OUT)/kit --sdc $(CHECK_SDC) $(POWER_CLOCKS) \
+	  --out $(CHECK_OUT)/power
 
 # The same check on a netlist whose datapath root gate never closes must end in POWER RATIO FAIL
 power-ratio-fault:
-	rm -rf build/power/fault
-	mkdir -p build/power/fault
-	if python3 scripts/power_ratio.py $(POWER_DATABASE) --kit $(FLOW_OUT)/kit --out build/power/fault \
-	  --fault gate-open > build/power/fault/check.log 2>&1; then \
-	  cat build/power/fault/check.log; echo "the power check passed a datapath clock that never stops"; exit 1; fi
-	cat build/power/fault/report.txt
-	tail -n 1 build/power/fault/report.txt | grep "^POWER RATIO FAIL stopped power is"
+	rm -rf $(CHECK_OUT)/power/fault
+	mkdir -p $(CHECK_OUT)/power/fault
+	if python3 scripts/power_ratio.py $(POWER_DATABASE) --kit $(FLOW_OUT)/kit --sdc $(CHECK_SDC) $(POWER_CLOCKS) \
+	  --out $(CHECK_OUT)/power/fault \
+	  --fault gate-open > $(CHECK_OUT)/power/fault/check.log 2>&1; then \
+	  cat $(CHECK_OUT)/power/fault/check.log; echo "the power check passed a datapath clock that never stops"; exit 1; fi
+	cat $(CHECK_OUT)/power/fault/report.txt
+	tail -n 1 $(CHECK_OUT)/power/fault/report.txt | grep "^POWER RATIO FAIL stopped power is"
 
 .PHONY: signoff
 
-# Every stage to GDS and the base's sign-off run, beside which the ECO of release 1.2 is made on the
-# base's final database. Then the ECO's sign-off run, beside the hand-off views and the project's own
-# checks on the ECO's database, each check with its planted fault. Every step runs even when an earlier
-# one fails, and the target fails if any did. SIGNOFF_ARGS=--release makes both sign-off runs release
-# runs.
+# Release 1.2 and the 90 MHz grade of release 2.0, side by side. The grade's stages to GDS run in the
+# background from the start, beside release 1.2's stages to GDS. Then release 1.2's base sign-off run,
+# beside which the ECO of release 1.2 is made on the base's final database; then the ECO's sign-off run,
+# and, once the grade's GDS is written, the grade's, so that at most two sign-off runs share the
+# machine. Beside those two: the hand-off views and the project's own checks on the ECO's database, then
+# on the grade's, each check with its planted fault. Every tool keeps its pinned thread count, so the
+# databases do not depend on what runs beside them. Every step runs even when an earlier one fails, and
+# the target fails if any did. SIGNOFF_ARGS=--release makes the three sign-off runs release runs.
 OWN_CHECKS := xcheck xcheck-fault rtl-pairing rtl-pairing-fault clock-check clock-check-fault power-ratio power-ratio-fault scan-flush scan-flush-fault
+SIGNOFF_LOG = build/signoff_$(notdir $(basename $(1))).log
 
-signoff: $(FLOW_OUT)/final.gds
+signoff:
+	@mkdir -p build
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 > build/signoff_$(notdir $(basename $(SIGNOFF_CONFIG))).log 2>&1 & \
+	$(MAKE) grade-gds > build/grade_flow.log 2>&1 & \
+	grade_flow=$$!; \
+	$(MAKE) $(FLOW_OUT)/final.gds || { echo "release 1.2's flow failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 > $(call SIGNOFF_LOG,$(SIGNOFF_CONFIG)) 2>&1 & \
 	base_job=$$!; \
 	$(MAKE) eco-gds || { echo "the ECO failed"; status=1; }; \
 	wait $$base_job || status=1; \
-	tail -n 40 build/signoff_$(notdir $(basename $(SIGNOFF_CONFIG))).log; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4 > build/signoff_$(notdir $(basename $(ECO_CONFIG))).log 2>&1 & \
+	tail -n 40 $(call SIGNOFF_LOG,$(SIGNOFF_CONFIG)); \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4 > $(call SIGNOFF_LOG,$(ECO_CONFIG)) 2>&1 & \
 	eco_job=$$!; \
+	wait $$grade_flow || { echo "the grade's flow failed"; status=1; }; \
+	grep "^Stage " build/grade_flow.log; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) -j 4 > $(call SIGNOFF_LOG,$(GRADE_CONFIG)) 2>&1 & \
+	grade_job=$$!; \
 	$(MAKE) views FLOW_OUT=$(ECO_OUT) || { echo "the hand-off views failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check SCAN_FLUSH_DATABASE=$(ECO_OUT)/final.odb CLOCK_CHECK_DATABASE=$(ECO_OUT)/final.odb \
 	    POWER_DATABASE=$(ECO_OUT)/final.odb XCHECK_RTL_ROOT=$(ECO_SRC) PAIRING_RTL_ROOT=$(ECO_SRC) \
 	    || { echo "own check $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) grade-views || { echo "the grade's hand-off views failed"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) grade-$$check $(GRADE_CHECK_VARS) || { echo "the grade's own check $$check failed"; status=1; }; \
+	done; \
 	wait $$eco_job || status=1; \
-	tail -n 40 build/signoff_$(notdir $(basename $(ECO_CONFIG))).log; \
+	tail -n 40 $(call SIGNOFF_LOG,$(ECO_CONFIG)); \
+	wait $$grade_job || status=1; \
+	tail -n 40 $(call SIGNOFF_LOG,$(GRADE_CONFIG)); \
 	exit $$status

@@ -660,6 +660,12 @@ Release 1.2's 20 worst routed paths lost at most 0.34 ns from the placed databas
 one, apart from the two that detoured round a bank (2.2 and 3.1 ns), which the turned banks
 remove. The tree's skew and clock OCV took up to 0.24 ns of that, 0.10 ns on average.
 
+The repair stage after detailed routing gives every load whose extracted slew stands above 0.9 ns
+(the limit less the stage's 10% margin) a buffer that drives it, placed where its branch leaves
+the rest of the net. ``repair_design`` finds such loads on the extracted wires but sizes its fix on
+its own wire estimate, which can show none. In run grade-10 two loads of one long net kept 1.039 ns
+through the stage, and the electrical check failed on them.
+
 Checks beyond sign-off
 ----------------------
 

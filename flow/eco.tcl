@@ -21,6 +21,7 @@ set eco_route_setup_loss 0.1
 set eco_timing_rounds 3
 source flow/checks.tcl
 source flow/eco_macro_pins.tcl
+source flow/eco_slew.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
@@ -89,6 +90,17 @@ foreach iterm [concat $macro_inputs $macro_outputs] {
   puts "ECO: [$inst getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   lappend macro_buffers $inst
   $inst setDoNotTouch 1
+}
+# Loads over the slew bound on the extracted wires get a buffer of their own (flow/eco_slew.tcl), where a
+# grade's settings ask for it. The repairs keep these buffers as they keep those beside SRAM pins.
+if {$eco_slew_split} {
+  set slew_buffers [split_slew_loads [constraint_slew_limit constraints/karisimbi_eq_common.sdc] \
+    $eco_slew_margin $eco_slew_split_buffer slew_split_buffer]
+  puts "ECO: [llength $slew_buffers] buffers for loads over the slew bound"
+  foreach inst $slew_buffers {
+    lappend macro_buffers $inst
+    $inst setDoNotTouch 1
+  }
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

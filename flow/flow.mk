@@ -125,7 +125,7 @@ OPENROAD_LATE := $(OPENROAD_COMMON) flow/open_corners.tcl flow/late_settings.tcl
 $(eval $(call stamp_rule,7_cts,flow/cts.tcl flow/cts_hold.tcl flow/clock_report.tcl $(OPENROAD_LATE)))
 $(eval $(call stamp_rule,8_global_route,flow/global_route.tcl flow/global_route_clocks.tcl flow/clock_route.tcl flow/clock_report.tcl $(OPENROAD_LATE)))
 $(eval $(call stamp_rule,9_detail_route,flow/detail_route.tcl $(OPENROAD_LATE)))
-$(eval $(call stamp_rule,9_eco,flow/eco.tcl flow/eco_macro_pins.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/extract.tcl $(OPENROAD_LATE)))
+$(eval $(call stamp_rule,9_eco,flow/eco.tcl flow/eco_macro_pins.tcl flow/eco_slew.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/extract.tcl $(OPENROAD_LATE)))
 $(eval $(call stamp_rule,10_final,flow/final.tcl $(OPENROAD_LATE)))
 $(eval $(call stamp_rule,11_gds,flow/flow.mk))
 

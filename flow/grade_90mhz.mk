@@ -61,6 +61,21 @@ grade-rtl-pairing grade-rtl-pairing-fault: grade-%: grade-src
 grade-scan-flush grade-scan-flush-fault: grade-%: grade-src
 	$(GRADE_MAKE) $*
 
+# The clock tree and power checks on the grade's final database, with its constraints and, for the
+# power check's runs, its core and front-end periods; under make signoff, the scan flush too
+# (GRADE_CHECK_VARS), each check's results under the grade's folder
+GRADE_SDC := constraints/karisimbi_eq_90mhz_func.sdc
+GRADE_CHECK_VARS := CHECK_OUT=$(GRADE_OUT)/checks CHECK_SDC=$(GRADE_SDC) POWER_CLOCKS="--core-ns 11.111 --fe-ns 71.922" \
+  CLOCK_CHECK_DATABASE=$(GRADE_OUT)/final.odb POWER_DATABASE=$(GRADE_OUT)/final.odb \
+  SCAN_FLUSH_DATABASE=$(GRADE_OUT)/final.odb
+.PHONY: grade-clock-check grade-clock-check-fault grade-power-ratio grade-power-ratio-fault grade-views
+grade-clock-check grade-clock-check-fault grade-power-ratio grade-power-ratio-fault: grade-%: grade-src
+	$(GRADE_MAKE) $*
+
+# The grade's hand-off views, from its final database, each read back
+grade-views: grade-src
+	$(GRADE_MAKE) views VIEWS_OUT=$(GRADE_OUT)/views
+
 # The grade's pins file, written again from release 1.2's final database (make signoff builds it)
 .PHONY: grade-pins
 grade-pins:

@@ -35,3 +35,9 @@ set repair_passes_all 20
 # legalization, which cost 0.07 to 0.11 ns on the bin unit's product (runs grade-07 and grade-08)
 set place_setup_margin 0.2
 set detail_place_sizing_rounds 4
+
+# Repair stage
+# On run grade-10, repair_design left two loads of one long net at 1.039 ns of slew at ss (limit 1.0),
+# as it found before the repair and after it, and sign-off's electrical check failed on them: the
+# repair stage buffers such loads on the extracted wires (flow/eco_slew.tcl).
+set eco_slew_split 1

@@ -48,6 +48,11 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# Loads whose extracted slew stands above (100 - eco_slew_margin)% of the limit before the repair get a
+# buffer of this master that drives them alone (flow/eco_slew.tcl). Off for the 75 MHz grade, whose
+# repair stage left no load over the limit (route-10); a grade's settings may turn it on.
+set eco_slew_split 0
+set eco_slew_split_buffer sky130_fd_sc_hd__buf_8
 # Routes of the ECO, each after the wires near the pins where the last one stopped were taken up
 set eco_route_attempts 3
 

@@ -18,6 +18,7 @@ parser.add_argument("--out", default="build/clock_check")
 parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_OUT", "build/flow"), "kit"),
                     help="folder of the flow's SRAM views")
 parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for each corner")
+parser.add_argument("--sdc", default="constraints/karisimbi_eq_func.sdc", help="functional constraints of the grade")
 args = parser.parse_args()
 
 corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
@@ -53,7 +54,7 @@ for corner in corners:
     spef = out / f"{corner}.spef"
     spef.unlink(missing_ok=True)
     env = dict(os.environ, CLOCK_CHECK_DATABASE=str(database), CLOCK_CHECK_CORNER=corner,
-               CLOCK_CHECK_KIT=str(kit), CLOCK_CHECK_SPEF=str(spef), CLOCK_CHECK_OUT=str(out))
+               CLOCK_CHECK_KIT=str(kit), CLOCK_CHECK_SDC=str(repo / args.sdc), CLOCK_CHECK_SPEF=str(spef), CLOCK_CHECK_OUT=str(out))
     start = time.time()
     try:
         with open(log, "w") as stream:

@@ -1,6 +1,6 @@
 # Clock trees of a built database at one corner, for scripts/clock_check.py
 # openroad -no_init -exit scripts/clock_check.tcl, with CLOCK_CHECK_DATABASE, CLOCK_CHECK_CORNER,
-# CLOCK_CHECK_KIT, CLOCK_CHECK_SPEF and CLOCK_CHECK_OUT set
+# CLOCK_CHECK_KIT, CLOCK_CHECK_SDC, CLOCK_CHECK_SPEF and CLOCK_CHECK_OUT set
 set database $::env(CLOCK_CHECK_DATABASE)
 set corner $::env(CLOCK_CHECK_CORNER)
 set kit $::env(CLOCK_CHECK_KIT)
@@ -97,7 +97,7 @@ proc ::sta::sta_warn {id message} {
   ::sta::sta_warn_plain $id $message
 }
 set ::clock_tree_built 1
-read_sdc constraints/karisimbi_eq_func.sdc
+read_sdc $::env(CLOCK_CHECK_SDC)
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 

@@ -23,6 +23,9 @@ parser.add_argument("database", nargs="?", default="build/flow/final.odb")
 parser.add_argument("--kit", default="build/flow/kit", help="folder with the SRAM Liberty views")
 parser.add_argument("--case", default="tests/cases/workload", help="samples and expected symbols")
 parser.add_argument("--out", default="build/power")
+parser.add_argument("--sdc", default="constraints/karisimbi_eq_func.sdc", help="functional constraints of the grade")
+parser.add_argument("--core-ns", type=float, help="core_clk period of the runs (the bench's own: 13.333)")
+parser.add_argument("--fe-ns", type=float, help="fe_clk period of the runs (the bench's own: 93.284)")
 parser.add_argument("--warmup-blocks", type=int, default=4)
 parser.add_argument("--window-blocks", type=int, default=3)
 parser.add_argument("--sim-timeout", type=int, default=900, help="seconds for each simulation")
@@ -111,7 +114,8 @@ design = json.loads((repo / "design.json").read_text())
 cell_models = [pdk / "sky130A/libs.ref/sky130_fd_sc_hd/verilog" / name for name in ("primitives.v", "sky130_fd_sc_hd.v")]
 sram_sources = [pdk / "sky130A/libs.ref/sky130_sram_macros/verilog" / f"{master}.v" for master in design["macros"]]
 sram_libs = [kit / f"{master}.lib" for master in design["macros"]]
-inputs = [database, case / "samples.hex", case / "expected.hex", bench_dir / "power_tb.sv",
+sdc = pathlib.Path(os.path.abspath(repo / args.sdc))
+inputs = [database, sdc, case / "samples.hex", case / "expected.hex", bench_dir / "power_tb.sv",
           bench_dir / "power_report.tcl", bench_dir / "power_netlist.tcl",
           pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/sky130hd/rcx_patterns.rules"]
 for path in inputs + cell_models + sram_sources + sram_libs:
@@ -120,6 +124,8 @@ for path in inputs + cell_models + sram_sources + sram_libs:
 
 say(f"database  {os.path.relpath(database, repo)}")
 say(f"case      {os.path.relpath(case, repo)}")
+say(f"clocks    {os.path.relpath(sdc, repo)}" + (f", core_clk {args.core_ns} ns" if args.core_ns else "")
+    + (f", fe_clk {args.fe_ns} ns" if args.fe_ns else ""))
 say(f"window    {args.window_blocks} blocks after {args.warmup_blocks} blocks of warm-up"
     + (f", fault {args.fault}" if args.fault else ""))
 
@@ -192,6 +198,8 @@ for name in runs:
     commands[name] = ["vvp", "-n", image, f"+samples={case / 'samples.hex'}", f"+expected={case / 'expected.hex'}",
                       f"+vcd={vcds[name]}", f"+warmup_blocks={args.warmup_blocks}",
                       f"+window_blocks={args.window_blocks}"] + (["+stop"] if name == "stopped" else [])
+    commands[name] += [f"+core_ns={args.core_ns}"] if args.core_ns else []
+    commands[name] += [f"+fe_ns={args.fe_ns}"] if args.fe_ns else []
 codes, seconds = run_pair(commands, sim_logs, args.sim_timeout, {name: None for name in runs})
 say(f"simulation {seconds:.0f} s")
 for name in runs:
@@ -220,7 +228,7 @@ envs = {}
 for name in runs:
     annotations[name].unlink(missing_ok=True)
     power_reports[name].unlink(missing_ok=True)
-    envs[name] = dict(os.environ, POWER_DATABASE=str(snapshot), POWER_VCD=str(vcds[name]), POWER_SCOPE="power_tb/dut",
+    envs[name] = dict(os.environ, POWER_DATABASE=str(snapshot), POWER_VCD=str(vcds[name]), POWER_SCOPE="power_tb/dut", POWER_SDC=str(sdc),
                       POWER_SRAM_LIBS=" ".join(str(path) for path in sram_libs),
                       POWER_REPORT=str(power_reports[name]), POWER_ANNOTATION=str(annotations[name]))
 command = ["openroad", "-no_init", "-exit", bench_dir / "power_report.tcl"]

@@ -1,6 +1,6 @@
 # Standard-cell power of a database with the activity of one gate-level run
 # openroad -no_init -exit tests/power/power_report.tcl, with POWER_DATABASE, POWER_VCD, POWER_SCOPE,
-# POWER_SRAM_LIBS, POWER_REPORT and POWER_ANNOTATION set, from the repository root
+# POWER_SDC, POWER_SRAM_LIBS, POWER_REPORT and POWER_ANNOTATION set, from the repository root
 set database $::env(POWER_DATABASE)
 set vcd $::env(POWER_VCD)
 set scope $::env(POWER_SCOPE)
@@ -14,7 +14,7 @@ foreach library $::env(POWER_SRAM_LIBS) {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/karisimbi_eq_func.sdc
+read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics

@@ -3,9 +3,14 @@
 
 module power_tb;
 
-  // Clock periods and first rising edges
-  localparam real CORE_NS = 13.333;
-  localparam real FE_NS = 93.284;
+  // Clock periods and first rising edges. The core and front-end periods are the 75 MHz grade's unless
+  // +core_ns and +fe_ns give a grade's; every block that times by them reads them first.
+  real CORE_NS = 13.333;
+  real FE_NS = 93.284;
+  task automatic read_periods;
+    void'($value$plusargs("core_ns=%f", CORE_NS));
+    void'($value$plusargs("fe_ns=%f", FE_NS));
+  endtask
   localparam real FEC_NS = 20.0;
   localparam real FE_FIRST_NS = 31.0;
   localparam real FEC_FIRST_NS = 7.0;
@@ -89,6 +94,7 @@ module power_tb;
 
   // Clocks: cfg_clk toggles with every rising core_clk edge
   initial begin
+    read_periods();
     #(CORE_NS / 2.0);
     forever begin
       core_clk = 1'b1;
@@ -100,6 +106,7 @@ module power_tb;
   end
 
   initial begin
+    read_periods();
     #(FE_FIRST_NS);
     forever begin
       fe_clk = 1'b1;
@@ -199,6 +206,8 @@ module power_tb;
     if (!$value$plusargs("warmup_blocks=%d", warmup_blocks)) warmup_blocks = 4;
     if (!$value$plusargs("window_blocks=%d", window_blocks)) window_blocks = 3;
     stop = $test$plusargs("stop");
+    read_periods();
+    $display("power_tb: core_clk %0.3f ns, fe_clk %0.3f ns", CORE_NS, FE_NS);
 
     // Watchdog
     fork
