@@ -38,6 +38,10 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $so/layout/final.odb
+
+# The sign-off wrote its constraints in these units, not the Liberty's: read in pF, a 20 fF port load
+# becomes 20 pF.
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $sdc
 
 # Parasitics after the constraints, as the sign-off's final read was.
@@ -49,22 +53,15 @@ sta::set_path_divider /
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-set_cmd_units -time ns -capacitance fF -resistance kohm
 
-# Worst path of each check
+# Worst path of each check, first in each report
+# This OpenSTA spells the net field "net"; it warns on "nets" and leaves the net lines out. Its path
+# handles from find_timing_paths crash it at random on this design, so only scalars and reports are read.
 set facts [open $out/timer.tsv w]
 foreach {side check} {max setup min hold} {
-  set ends [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    error "no $check path"
-  }
-  set end [lindex $ends 0]
-  puts $facts [join [list path $check [format %.6f [expr {[$end slack] * 1e9}]] \
-    [sta::get_full_name [get_property $end startpoint]] [sta::get_full_name [$end pin]]] \t]
   puts $facts [join [list worst $check [format %.6f [expr {[sta::worst_slack_cmd $side] * 1e9}]]] \t]
-  report_checks -path_delay $side -from [get_property $end startpoint] -to [$end pin] \
-    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
-    -fields {input_pins nets slew cap} -digits 3 > $out/$check.rpt
+  report_checks -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {input_pins net slew cap} -digits 3 > $out/$check.rpt
 }
 close $facts
 puts "path_split: reports in $out"
