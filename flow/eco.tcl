@@ -6,8 +6,6 @@ set ::clock_tree_built 1
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set checkpoint [expr {$eco_round == 1 ? "9_detail_route" : "9_eco_timing"}]
 source flow/open_corners.tcl
-# Rounds of antenna repair on the routed wires, at most (below)
-set eco_antenna_rounds 3
 # Setup slack that routing the repair's edits costs, on top of eco_setup_margin. The edited nets are
 # timed on placement estimates while the repair runs. On route-03's database the worst path, which the
 # repair did not target (+0.065 ns), went to -0.018 ns once the edits were routed: its clock was the

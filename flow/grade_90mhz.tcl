@@ -41,3 +41,6 @@ set detail_place_sizing_rounds 4
 # as it found before the repair and after it, and sign-off's electrical check failed on them: the
 # repair stage buffers such loads on the extracted wires (flow/eco_slew.tcl).
 set eco_slew_split 1
+# The reroute of the third antenna round gave an SRAM input (u_spectra addr1[3]) a new met3 run over
+# the rule, which only a further round buffers (run grade-11), so up to five rounds run.
+set eco_antenna_rounds 5

@@ -55,6 +55,8 @@ set eco_slew_split 0
 set eco_slew_split_buffer sky130_fd_sc_hd__buf_8
 # Routes of the ECO, each after the wires near the pins where the last one stopped were taken up
 set eco_route_attempts 3
+# Rounds of antenna repair on the routed wires, at most (flow/eco.tcl)
+set eco_antenna_rounds 3
 
 # A speed grade's settings file is read again after these, so that it may set late values too.
 if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
