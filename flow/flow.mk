@@ -26,8 +26,7 @@ FORCE:
 define stamp_rule
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp_rule,kit,flow/kit_views.py))

@@ -34,8 +34,7 @@ FORCE:
 define views_stamp
 $(VIEWS_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(VIEWS_STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
 
 VIEWS_SETTINGS := flow/settings.tcl flow/late_settings.tcl flow/views_open.tcl
