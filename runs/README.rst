@@ -236,6 +236,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations, DRC and LVS pass, no antenna net
      - 74,192 synthesized, 46.28%
+   * - :doc:`grade-11 <grade-11/record>`
+     - 0ea6785's repair stage on grade-10's detailed route; a fourth antenna round by hand
+     - repair, final and GDS; not signed off
+     - +0.007 after the repair, +0.016 at the final stage (flow's figures)
+     - 0
+     - +0.045 at ff (flow's figure)
+     - 0
+     - 1 antenna net after three rounds, 0 after the fourth; worst slew 0.985 ns at ss
+     - 74,192 synthesized, 46.28%
 
 .. toctree::
    :hidden:
@@ -264,3 +273,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-08/record
    grade-09/record
    grade-10/record
+   grade-11/record
