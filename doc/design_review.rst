@@ -244,10 +244,10 @@ the rule that now prevents it. Their status gives the runs of that grade recorde
      - ``make check-floorplan`` on the grade's placed database gives the starting utilization
        and fails at 46.5% or more. It also runs on the netlist with 40,000 um2 of cells added,
        which it must reject. The synthesis log gives count and area at every synthesis.
-     - the rule stands in ``make check-floorplan``. In CI on a clean clone of 5903b1e the check
+     - the rule stands in ``make check-floorplan``. In CI on a clean clone of aba81e4 the check
        passed on the grade's placed database at 46.28% and failed on the netlist with 40,000 um2
        added (47.04%). Runs grade-01 to grade-07 start between 46.04% and 46.38%, with 72,549 to
-       84,003 synthesized cells
+       84,003 synthesized cells. Release 2.0 (run grade-12) starts at 46.28% with 74,192 cells
    * - S2
      - A limit of 828 cycles a block left no margin for catching up. An FEC pause fills the
        spare ring segment and the input FIFO (144 samples). At 775 cycles a slot the engine
@@ -261,7 +261,9 @@ the rule that now prevents it. Their status gives the runs of that grade recorde
        at the grade's clocks against the model.
      - ``test=throughput`` measures 775 cycles a block at 11.111 ns, and ``test=fec_stall`` passes
        at the grade's clocks, both on the grade's RTL with its twiddle patch (lock, design, bench,
-       coverage and mutants, in CI). No netlist of the grade has been simulated
+       coverage and mutants, in CI). In run grade-12 both runs pass on the final netlist from
+       every start, and on the synthesized netlist from all but one start, where the locked
+       testbench's stop-acknowledge check fails before the first reset (``signoff/pending``)
    * - S3
      - A 12-cycle DFE rule allowed a back-end loop that overflows phase B. Phase B fits 64
        symbols at four cycles each into 256 cycles. A register added to the DFE or carrier loop
@@ -291,4 +293,5 @@ the rule that now prevents it. Their status gives the runs of that grade recorde
      - gate in the grade's detailed placement. It stopped grade-01 to grade-08; grade-09 and
        grade-10 passed it (+0.053 and +0.027 ns). Grade-10 then ended at +0.070 ns after the
        tree and +0.038 ns at sign-off (ss), so it lost less than the 0.35 ns raise. In grade-03,
-       built past the gate by hand, the tree ended at -0.140 ns from about -0.17 ns placed
+       built past the gate by hand, the tree ended at -0.140 ns from about -0.17 ns placed.
+       Release 2.0 (run grade-12, the same placement as grade-10) ends at +0.016 ns at sign-off

@@ -421,10 +421,19 @@ first new symbol after a restart                about 1,120 cycles   about 1,120
 A block of 128 samples at 13.904 Msps lasts 9.21 us, so the first symbol after a core reset comes
 2.4 blocks of samples after the first sample, inside the three blocks allowed, as at 75 MHz.
 
-The grade's first routed database (run grade-10) is not signed off, and its power and hand-off
-views have not been made, so they are not given here. They will be written from its final
-database by the same ``make views``, with its own constraints
-(``constraints/karisimbi_eq_90mhz_func.sdc``) in the SDC views.
+The grade's database of release 2.0 is run grade-12's (one ``make signoff`` of commit f9d336d).
+Its standard-cell power at full load, from gate-level activity of the workload at 90 MHz and
+13.904 Msps at tt, is 81.7 mW, and 1.67 mW with the channel stopped (2.04%). Sign-off puts the
+whole block at 177.0 mW with each SRAM at its estimate, against 153.7 mW for release 1.2, and its
+static IR drop at 0.51% (9.2 mV) on the worst rail. The supply pins, straps and met5
+obstructions are release 1.2's.
+
+``make grade-views`` writes the grade's hand-off views into ``build/grade_90mhz/views/`` with the
+same commands as release 1.2's (table below), from the grade's final database and with its own
+constraints (``constraints/karisimbi_eq_90mhz_func.sdc``) in the SDC views and the Liberty models.
+Its LEF has release 1.2's outline and pins, which sign-off's frozen check compares with release
+1.2's final database. In run grade-12 every view was read back, and the models' port
+arcs came within 0.001 ns of the block's own at ss, tt and ff over 56 arcs.
 
 Power
 -----
