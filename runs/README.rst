@@ -245,6 +245,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 1 antenna net after three rounds, 0 after the fourth; worst slew 0.985 ns at ss
      - 74,192 synthesized, 46.28%
+   * - :doc:`grade-12 <grade-12/record>`
+     - f9d336d, one ``make signoff`` with release 1.2 beside it
+     - release 2.0: SIGNOFF OPEN (29 passed; open gatesim, a fault of the locked testbench); release 1.1 rebuilt to the bit, SIGNOFF PASS
+     - +0.027 placed (+0.35 ns); +0.016 at sign-off (ss)
+     - 0
+     - +0.049 at ff
+     - 0
+     - 0 router violations, DRC and LVS pass, no antenna net, electrical pass
+     - 74,192 synthesized, 46.28%
 
 .. toctree::
    :hidden:
@@ -274,3 +283,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-09/record
    grade-10/record
    grade-11/record
+   grade-12/record
