@@ -664,7 +664,9 @@ The repair stage after detailed routing gives every load whose extracted slew st
 (the limit less the stage's 10% margin) a buffer that drives it, placed where its branch leaves
 the rest of the net. ``repair_design`` finds such loads on the extracted wires but sizes its fix on
 its own wire estimate, which can show none. In run grade-10 two loads of one long net kept 1.039 ns
-through the stage, and the electrical check failed on them.
+through the stage, and the electrical check failed on them. The grade allows five rounds of
+antenna repair after that, where release 1.2 allows three, because each round's reroute can give
+an SRAM input a new run over the rule that only the next round buffers (run grade-11).
 
 Checks beyond sign-off
 ----------------------
