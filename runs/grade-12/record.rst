@@ -76,9 +76,11 @@ The three sign-off runs of the make ended::
     SIGNOFF PASS karisimbi_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF OPEN karisimbi_eq_90mhz (not signed off): 29 passed; open: gatesim; not applicable: lock, rebuilt, levels, faults
 
-The ECO's sign-off run (``signoff run signoff/karisimbi_eq_eco.toml -j 4``) had passed 16 checks,
-lvs among them, and failed none when this record was written, and had not ended. Its database is
-route-10's ECO database to the bit, which signed off there (SIGNOFF PASS, 31 passed).
+The ECO's sign-off run (``signoff run signoff/karisimbi_eq_eco.toml -j 4``) had passed 14 checks
+(lvs, slack, electrical and frozen among them) and failed none when the make was stopped at
+landing, and bench, gatesim, antenna, routing, drc, clocks and the other checks had not reported, so
+it has no verdict. Its
+database is route-10's ECO database to the bit, which signed off there (SIGNOFF PASS, 31 passed).
 
 The lock check is not applicable in this clone, which lies outside the folder that holds the
 locked files. ``signoff lock`` in the project's own checkout ended ``LOCK PASS`` (0 of 4 locked
@@ -250,7 +252,7 @@ Own checks and views of the grade
 ---------------------------------
 
 The grade's views and own checks were run by hand in the run's clone on its final database while
-release 1.2 was still routing, with the commands of the make's own steps (``make grade-views``, and
+release 1.2 was still in its repair stage, with the commands of the make's own steps (``make grade-views``, and
 ``make grade-CHECK`` with the grade's constraints, clocks and database, into a folder of their
 own). The make's views step then found the views up to date, and its own checks ran again on the
 same database (below).
@@ -274,10 +276,14 @@ rtl pairing            ``RTL PAIRING PASS 226 of 226 points proved``; fault (a r
                        fails on queue bit 4 of every entry
 =====================  ============================================================================
 
-When this record was written, the make's own steps on the ECO's database had passed the views
-(read back), the four-state run, the pairing, the clock check and the power ratio (2.26%, as in
-route-10), and the four-state run, the pairing and the clock check had failed on their faults. The rest of its own checks and the
-grade's were still running, and the make had not exited.
+The make's own steps on the ECO's database all passed and each failed on its fault: views read
+back (54 arcs within 0.001 ns), four-state run, pairing (226 of 226), clock check, power ratio
+(2.26%, fault 70.71%) and scan flush (18 chains, 8,652 flops, 662 shifts; fault on chain 16), as in
+route-10. Its grade-views step found the grade's views up to date, and the grade's four-state run
+and pairing passed and failed on their faults again. The make was stopped at landing, 4 h 53 min
+after its start, in the grade's clock check, so the make itself did not run the grade's clock
+check, power ratio or scan flush, which the hand-run checks above stand for, and its ECO sign-off
+run gave no verdict (above).
 
 Against release 1.2
 -------------------
