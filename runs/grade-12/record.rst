@@ -29,7 +29,7 @@ synthesis                           51 s        74,192 cells
 scan, floorplan, power grid         14 s        starting utilization 46.28%
 global placement                    833 s
 detailed placement                  47 s        pre-tree gate passed at +0.027 ns, TNS 0
-clock tree and its hold repair      261 + 125 s
+clock tree and its hold repair      261, 125 s
 global route and repair             879 s       no overflow, 5,251,107 um of wire
 detailed route                      2,143 s     no violation left; 80 nets over an antenna rule
 repair on extracted parasitics      3,128 s     nine slew buffers; timing round 1 ends at +0.007 ns; antenna 74, 9, 1, 1, 0 nets in four rounds
@@ -51,7 +51,7 @@ synthesis                           76 s        80,647 cells
 scan, floorplan, power grid         17 s
 global placement                    847 s
 detailed placement                  34 s
-clock tree and its hold repair      266 + 136 s
+clock tree and its hold repair      266, 136 s
 global route and repair             805 s       no overflow
 detailed route                      3,232 s     no violation left
 repair on extracted parasitics      4,940 s     two timing rounds (-0.057, then +0.207 ns routed), antenna 82, 15, 4, 0 nets
