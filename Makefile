@@ -21,7 +21,8 @@ POWER_CLOCKS ?=
 # flush, and the early sign-off on its placed database. Each own check also runs once on a fault
 # planted on purpose. Release 1.2's flow is proved by make signoff, which rebuilds it to the bit.
 ci: model-test function eco-function grade-function grade-xcheck grade-xcheck-fault grade-ci-flow \
-  grade-rtl-pairing grade-rtl-pairing-fault grade-scan-flush grade-scan-flush-fault grade-early route-check-fault
+  grade-rtl-pairing grade-rtl-pairing-fault grade-scan-flush grade-scan-flush-fault grade-early route-check-fault \
+  grade-bench-control grade-stop-ack-early grade-stop-ack-late
 
 model-test:
 	python3 -m pytest model -q
@@ -60,6 +61,25 @@ xcheck-fault:
 	  cat $(CHECK_OUT)/xcheck/fault/xcheck.log; echo "xcheck passed the RTL with a reset removed"; exit 1; fi
 	cat $(CHECK_OUT)/xcheck/fault/xcheck.log
 	tail -n 1 $(CHECK_OUT)/xcheck/fault/sim.log | grep "^XCHECK FAIL first unknown"
+
+.PHONY: grade-bench-control grade-stop-ack-early grade-stop-ack-late
+
+# The bench's stop-acknowledge check on the grade's RTL (scripts/bench_fault.py, one run of stop_fec at
+# the grade's clocks), with pm_stop_ack falling one core edge before its first allowed edge after the
+# request falls, and with it staying high past its last allowed edge: each run must fail first on that
+# check. The same build of the RTL as it stands must pass.
+BENCH_FAULT_ARGS := +test=stop_fec +period_ns=11.111 +fe_ns=71.922
+BENCH_FAULT = python3 scripts/bench_fault.py --root $(GRADE_SRC) --plusargs "$(BENCH_FAULT_ARGS)" \
+  --work $(CHECK_OUT)/bench_fault/$(1) $(if $(2),--patch tests/faults/$(1).patch --expect "$(2)")
+
+grade-bench-control: grade-src
+	$(call BENCH_FAULT,control)
+
+grade-stop-ack-early: grade-src
+	$(call BENCH_FAULT,stop_ack_early,^pm_stop_ack fell on core edge 3 after the request fell at )
+
+grade-stop-ack-late: grade-src
+	$(call BENCH_FAULT,stop_ack_late,^pm_stop_ack still high on core edge 5 after the request fell$$)
 
 .PHONY: scan-flush scan-flush-fault
 

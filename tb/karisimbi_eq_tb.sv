@@ -696,9 +696,14 @@ module karisimbi_eq_tb;
       fail("AXI4-Lite port active during cfg_rst_n");
   end
 
-  // A core reset stops both stream ports on their own clock edges after synchronization
+  // A core reset stops both stream ports on their own clock edges after synchronization. The edges are
+  // counted from the reset's assertion, even when no edge of that clock came since the last reset.
   int core_reset_fe_edges;
   int core_reset_fec_edges;
+  always @(negedge core_rst_n) begin
+    core_reset_fe_edges = 0;
+    core_reset_fec_edges = 0;
+  end
   always @(posedge fe_clk) begin
     if (core_rst_n)
       core_reset_fe_edges = 0;
@@ -719,10 +724,13 @@ module karisimbi_eq_tb;
     end
   end
 
-  // A presented symbol stays until taken, except when a reset stops the port
+  // A presented symbol stays until taken, except when a reset stops the port. A reset clears what the
+  // check holds even when fec_clk is stopped through it.
   logic [19:0] held_symbol;
   bit symbol_held;
   int fec_edges_after_core_reset;
+  always @(negedge core_rst_n) fec_edges_after_core_reset = 0;
+  always @(negedge fec_rst_n) symbol_held = 1'b0;
   always @(posedge fec_clk) begin
     if (!core_rst_n)
       fec_edges_after_core_reset = 0;
@@ -802,6 +810,10 @@ module karisimbi_eq_tb;
     b_done = 0;
     ar_done = 0;
     r_done = 0;
+    b_held = 1'b0;
+    r_held = 1'b0;
+    writes_open = 0;
+    reads_open = 0;
   end
 
   // Sample pairs: fe_tready falls only after an even count since the last common clear
@@ -842,9 +854,10 @@ module karisimbi_eq_tb;
   bit fec_symbol_held;
   logic [19:0] fec_symbol_at_reset;
 
-  always @(posedge fe_rst_n) fe_release_edges = 0;
-  always @(posedge fec_rst_n) fec_release_edges = 0;
-  always @(posedge cfg_rst_n) cfg_release_edges = 0;
+  // A reset's first value at time 0 is not a release, so no port is judged before its first reset
+  always @(posedge fe_rst_n) if ($realtime > 0) fe_release_edges = 0;
+  always @(posedge fec_rst_n) if ($realtime > 0) fec_release_edges = 0;
+  always @(posedge cfg_rst_n) if ($realtime > 0) cfg_release_edges = 0;
 
   // A core reset overlapping the FEC reset may clear the output register with the FIFO
   always @(negedge fec_rst_n) begin
@@ -892,13 +905,26 @@ module karisimbi_eq_tb;
     end
   end
 
-  // Stop acknowledge: at most a slot and the synchronizer after the request, and it falls on a fixed edge
+  // Stop acknowledge: at most a slot and the synchronizer after the request, and it falls on a fixed edge.
+  // Only events after the power-up core reset count: the request's first value at time 0 opens no
+  // release window, and a rise of the acknowledge out of the random start state before that reset has
+  // ended is not counted. A core reset clears the acknowledge, and with it the flag.
   realtime stop_req_fall;
   int release_edges = 1000;
   bit stop_acked;
+  bit core_powerup_ended = 1'b0;
+  always @(posedge core_rst_n) begin
+    if ($realtime > 0)
+      core_powerup_ended = 1'b1;
+  end
+
+  always @(negedge core_rst_n) stop_acked = 1'b0;
+
   always @(negedge pm_stop_req) begin
-    stop_req_fall = $realtime;
-    release_edges = 0;
+    if (core_powerup_ended) begin
+      stop_req_fall = $realtime;
+      release_edges = 0;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -917,10 +943,12 @@ module karisimbi_eq_tb;
 
   realtime stop_ack_rise;
   always @(posedge pm_stop_ack) begin
-    stop_acked = 1'b1;
-    stop_ack_rise = $realtime;
-    if (core_rst_n && !pm_stop_req && $realtime - stop_req_fall > STOP_SYNC_CYCLES * core_ns)
-      fail("pm_stop_ack rose without pm_stop_req");
+    if (core_powerup_ended) begin
+      stop_acked = 1'b1;
+      stop_ack_rise = $realtime;
+      if (core_rst_n && !pm_stop_req && $realtime - stop_req_fall > STOP_SYNC_CYCLES * core_ns)
+        fail("pm_stop_ack rose without pm_stop_req");
+    end
   end
 
   // ------------------------------------------------------------------
