@@ -2,7 +2,8 @@
 # of the database, its extracted parasitics and its effective constraints of one mode and corner.
 # Usage: MODE=func CORNER=ss_100C_1v60 openroad -no_init -exit -threads 2 scripts/eco_paths.tcl
 # (ECO_SIGNOFF_DIR defaults to build/signoff/karisimbi_eq_eco). It reports the worst setup and hold
-# through the new cells, at the inputs of the new and changed flops, and on the new scan link.
+# through the new cells, at the inputs of the new and changed flops, on the new scan link, and to one
+# output port (PORT, sym_data[13] by default).
 set so [expr {[info exists ::env(ECO_SIGNOFF_DIR)] ? $::env(ECO_SIGNOFF_DIR) : "build/signoff/karisimbi_eq_eco"}]
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -17,7 +18,16 @@ set spef $so/parasitics/$corner.spef
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
+
+# The sign-off wrote its constraints in these units, not the Liberty's: read in pF, a 20 fF port load
+# would become 20 pF
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $so/timing/$mode/$corner/effective.sdc
+
+# Analysis settings of the sign-off that an SDC does not carry
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 set new [get_cells {eco_* u_regfile.lock_lost* u_regfile.locked_previous*}]
 if {[llength $new] != 25} {
@@ -35,5 +45,10 @@ foreach reg {u_regfile.lock_lost$_SDFF_PP0_ u_regfile.locked_previous$_DFF_PN0_ 
   puts "== $reg hold"
   report_checks -path_delay min -to $ins -format end -digits 3
 }
+# A path to an output port, whose required time holds the port's external delay and whose last
+# cell drives the port's load from the constraints, to compare with the sign-off's own report
+if {[info exists ::env(PORT)]} { set port $::env(PORT) } else { set port {sym_data[13]} }
+puts "== $port setup"
+report_checks -path_delay max -to [get_ports $port] -fields {cap slew} -digits 4
 puts "== scan link hold"
 report_checks -path_delay min -from [get_cells u_regfile.locked_previous*] -to [get_cells u_regfile.lock_lost*] -format end -digits 3
