@@ -13,16 +13,66 @@ CHECK_OUT ?= build
 CHECK_SDC ?= constraints/karisimbi_eq_func.sdc
 POWER_CLOCKS ?=
 
-.PHONY: ci model-test function early
-
 # The README's test command: model tests; lock, design and bench of every configuration, with
 # coverage and mutants of the 90 MHz grade; the four-state reset run and the RTL pairing on the
-# grade's RTL; the grade's flow through global placement with its floorplan and scan rules, the scan
-# flush, and the early sign-off on its placed database. Each own check also runs once on a fault
-# planted on purpose. Release 1.2's flow is proved by make signoff, which rebuilds it to the bit.
-ci: model-test function eco-function grade-function grade-xcheck grade-xcheck-fault grade-ci-flow \
-  grade-rtl-pairing grade-rtl-pairing-fault grade-scan-flush grade-scan-flush-fault grade-early route-check-fault \
-  grade-bench-control grade-stop-ack-early grade-stop-ack-late
+# grade's RTL; the bench's stop-acknowledge check on the grade's RTL with two faults planted; the
+# grade's flow through global placement with its floorplan and scan rules, the scan flush, and the
+# early sign-off on its placed database. Each own check also runs once on a fault planted on purpose.
+# Release 1.2's flow is proved by make signoff, which rebuilds it to the bit.
+#
+# The patched sources and the kit views are made first, so that no two steps write them at once.
+# Then make runs every step as a target of its own under build/ci/steps/, each as soon as the steps
+# that it reads have ended: the grade's flow through global placement, the longest step, at the
+# machine's normal priority, and every other step at a lower one, so that they fill the cores that
+# the placement leaves. The steps on the placed database start when it is written, and only if its
+# step passed. Each step's exit status and seconds go to STEP.rc and its output to STEP.log.
+.PHONY: ci model-test function early
+CI_DIR := build/ci
+CI_NICE := nice -n 10
+CI_STEPS := model-test function eco-function grade-function grade-xcheck grade-xcheck-fault \
+  grade-rtl-pairing grade-rtl-pairing-fault route-check-fault grade-bench-control grade-stop-ack-early \
+  grade-stop-ack-late grade-place grade-ci-flow grade-scan-flush grade-scan-flush-fault grade-early
+$(foreach step,$(CI_STEPS),$(eval CI_$(step) := $(CI_NICE) $(MAKE) -j1 $(step)))
+CI_grade-place := $(MAKE) -j1 grade-place-global
+
+# Steps that read the grade's placed database, and only if it was written. The scan flush's fault
+# run follows the flush, since both write the same scan netlist.
+CI_NEEDS_grade-ci-flow := grade-place
+CI_NEEDS_grade-scan-flush := grade-place
+CI_NEEDS_grade-scan-flush-fault := grade-place
+CI_NEEDS_grade-early := grade-place
+$(CI_DIR)/steps/grade-ci-flow.rc $(CI_DIR)/steps/grade-scan-flush.rc $(CI_DIR)/steps/grade-early.rc: \
+  $(CI_DIR)/steps/grade-place.rc
+$(CI_DIR)/steps/grade-scan-flush-fault.rc: $(CI_DIR)/steps/grade-place.rc $(CI_DIR)/steps/grade-scan-flush.rc
+
+$(CI_DIR)/steps/%.rc:
+	@start=$$(date +%s); status=0; \
+	for need in $(CI_NEEDS_$*); do \
+	  if [ "$$(cut -d' ' -f1 $(CI_DIR)/steps/$$need.rc 2>/dev/null)" != 0 ]; then \
+	    echo "not run, since step $$need failed" > $(CI_DIR)/steps/$*.log; status=not-run; fi; \
+	done; \
+	if [ $$status = 0 ]; then $(CI_$*) > $(CI_DIR)/steps/$*.log 2>&1 || status=$$?; fi; \
+	echo "$$status $$(( $$(date +%s) - start ))" > $@.new; mv $@.new $@; \
+	echo "ci: step $* ended ($$(cat $@))"
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)/steps
+	@start=$$(date +%s); \
+	$(MAKE) -j1 eco-src grade-src $(KIT_VIEWS) > $(CI_DIR)/sources.log 2>&1 || \
+	  { cat $(CI_DIR)/sources.log; echo "ci: the patched sources failed"; exit 1; }; \
+	$(MAKE) -k -j 20 $(foreach step,$(CI_STEPS),$(CI_DIR)/steps/$(step).rc) || true; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  read status seconds < $(CI_DIR)/steps/$$step.rc 2>/dev/null || { status="no result"; seconds=0; }; \
+	  echo "== $$step"; \
+	  if [ "$$status" = 0 ]; then tail -n 12 $(CI_DIR)/steps/$$step.log; echo "ci: step $$step passed in $$seconds s"; \
+	    passed=$$((passed + 1)); \
+	  else tail -n 200 $(CI_DIR)/steps/$$step.log; echo "ci: step $$step failed ($$status) after $$seconds s"; \
+	    failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
 
 model-test:
 	python3 -m pytest model -q
@@ -156,46 +206,85 @@ power-ratio-fault:
 
 .PHONY: signoff
 
-# Release 1.2 and the 90 MHz grade of release 2.0, side by side. The grade's stages to GDS run in the
-# background from the start, beside release 1.2's stages to GDS. Then release 1.2's base sign-off run,
-# beside which the ECO of release 1.2 is made on the base's final database; then the ECO's sign-off run,
-# and, once the grade's GDS is written, the grade's, so that at most two sign-off runs share the
-# machine. Beside those two: the hand-off views and the project's own checks on the ECO's database, then
-# on the grade's, each check with its planted fault. Every tool keeps its pinned thread count, so the
-# databases do not depend on what runs beside them. Every step runs even when an earlier one fails, and
-# the target fails if any did. SIGNOFF_ARGS=--release makes the three sign-off runs release runs.
-OWN_CHECKS := xcheck xcheck-fault rtl-pairing rtl-pairing-fault clock-check clock-check-fault power-ratio power-ratio-fault scan-flush scan-flush-fault
-SIGNOFF_LOG = build/signoff_$(notdir $(basename $(1))).log
+# Release 1.2 (release 1.1 and its ECO) and the 90 MHz grade of release 2.0 in one make. Each step is
+# a target of its own under build/release/, and make starts it as soon as the steps whose databases it
+# reads have ended: release 1.1's flow and the grade's at once, release 1.1's sign-off run and the ECO
+# on release 1.1's final database, the ECO's sign-off run on the ECO's, and the grade's sign-off run
+# once the grade's GDS and the ECO's final database (which its [frozen] table reads) are written and
+# release 1.1's sign-off run has ended, so that at most two sign-off runs share the machine. The own
+# checks run one at a time in three lanes: those that read only the patched sources from the start,
+# the hand-off views and the database checks of the ECO once it is written, and those of the grade
+# once its GDS is written. The grade's flow and the lanes run at a lower priority than release 1.1's
+# flow, the ECO and the sign-off runs, which lie on the longest path. Every tool keeps its pinned
+# thread count, so no database depends on what runs beside it or on its priority. A step runs even
+# when a step before it failed; its exit status goes to STEP.rc, its output to STEP.log and its start
+# and end to timeline.txt, and the target fails if any step did, or if a sign-off run's last line is
+# not SIGNOFF PASS. SIGNOFF_ARGS=--release makes the three sign-off runs release runs.
+RELEASE_DIR := build/release
+SOURCE_CHECKS := xcheck xcheck-fault rtl-pairing rtl-pairing-fault
+DATABASE_CHECKS := clock-check clock-check-fault power-ratio power-ratio-fault scan-flush scan-flush-fault
+ECO_CHECK_VARS := SCAN_FLUSH_DATABASE=$(ECO_OUT)/final.odb CLOCK_CHECK_DATABASE=$(ECO_OUT)/final.odb \
+  POWER_DATABASE=$(ECO_OUT)/final.odb XCHECK_RTL_ROOT=$(ECO_SRC) PAIRING_RTL_ROOT=$(ECO_SRC)
+LANE_NICE := nice -n 15
+
+# The commands of the steps
+RELEASE_sources := $(MAKE) -j1 eco-src grade-src $(KIT_VIEWS)
+RELEASE_base-flow := $(MAKE) -j1 $(FLOW_OUT)/final.gds
+RELEASE_grade-flow := nice -n 10 $(MAKE) -j1 grade-gds
+RELEASE_eco := $(MAKE) -j1 eco-gds
+RELEASE_signoff-base := signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4
+RELEASE_signoff-eco := signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4
+RELEASE_signoff-grade := signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) -j 4
+RELEASE_eco-views := $(LANE_NICE) $(MAKE) -j1 views FLOW_OUT=$(ECO_OUT)
+RELEASE_grade-views := $(LANE_NICE) $(MAKE) -j1 grade-views
+$(foreach check,$(SOURCE_CHECKS) $(DATABASE_CHECKS),\
+  $(eval RELEASE_eco-$(check) := $(LANE_NICE) $(MAKE) -j1 $(check) $(ECO_CHECK_VARS))\
+  $(eval RELEASE_grade-$(check) := $(LANE_NICE) $(MAKE) -j1 grade-$(check) $(GRADE_CHECK_VARS)))
+
+# The lanes of own checks, each step after the one before it
+SOURCE_LANE := $(addprefix eco-,$(SOURCE_CHECKS)) $(addprefix grade-,$(SOURCE_CHECKS))
+ECO_LANE := eco-views $(addprefix eco-,$(DATABASE_CHECKS))
+GRADE_LANE := grade-views $(addprefix grade-,$(DATABASE_CHECKS))
+RELEASE_STEPS := sources base-flow grade-flow eco signoff-base signoff-eco signoff-grade \
+  $(SOURCE_LANE) $(ECO_LANE) $(GRADE_LANE)
+SIGNOFF_STEPS := signoff-base signoff-eco signoff-grade
+
+define release_after
+$(RELEASE_DIR)/$(1).rc: $(addprefix $(RELEASE_DIR)/,$(addsuffix .rc,$(2)))
+endef
+define release_chain
+$(if $(word 2,$(1)),$(eval $(call release_after,$(word 2,$(1)),$(word 1,$(1))))$(call release_chain,$(wordlist 2,$(words $(1)),$(1))))
+endef
+
+$(eval $(call release_after,base-flow,sources))
+$(eval $(call release_after,grade-flow,sources))
+$(eval $(call release_after,eco,base-flow))
+$(eval $(call release_after,signoff-base,base-flow))
+$(eval $(call release_after,signoff-eco,eco))
+$(eval $(call release_after,signoff-grade,grade-flow eco signoff-base))
+$(eval $(call release_after,$(firstword $(SOURCE_LANE)),sources))
+$(eval $(call release_after,$(firstword $(ECO_LANE)),eco))
+$(eval $(call release_after,$(firstword $(GRADE_LANE)),grade-flow))
+$(call release_chain,$(SOURCE_LANE))
+$(call release_chain,$(ECO_LANE))
+$(call release_chain,$(GRADE_LANE))
+
+$(RELEASE_DIR)/%.rc:
+	@echo "$$(date -u '+%F %T') start $*" | tee -a $(RELEASE_DIR)/timeline.txt
+	@status=0; $(RELEASE_$*) > $(RELEASE_DIR)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $@.new; mv $@.new $@; \
+	echo "$$(date -u '+%F %T') end $* (exit $$status)" | tee -a $(RELEASE_DIR)/timeline.txt
 
 signoff:
-	@mkdir -p build
-	status=0; \
-	$(MAKE) grade-gds > build/grade_flow.log 2>&1 & \
-	grade_flow=$$!; \
-	$(MAKE) $(FLOW_OUT)/final.gds || { echo "release 1.2's flow failed"; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 > $(call SIGNOFF_LOG,$(SIGNOFF_CONFIG)) 2>&1 & \
-	base_job=$$!; \
-	$(MAKE) eco-gds || { echo "the ECO failed"; status=1; }; \
-	wait $$base_job || status=1; \
-	tail -n 40 $(call SIGNOFF_LOG,$(SIGNOFF_CONFIG)); \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4 > $(call SIGNOFF_LOG,$(ECO_CONFIG)) 2>&1 & \
-	eco_job=$$!; \
-	wait $$grade_flow || { echo "the grade's flow failed"; status=1; }; \
-	grep "^Stage " build/grade_flow.log; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) -j 4 > $(call SIGNOFF_LOG,$(GRADE_CONFIG)) 2>&1 & \
-	grade_job=$$!; \
-	$(MAKE) views FLOW_OUT=$(ECO_OUT) || { echo "the hand-off views failed"; status=1; }; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check SCAN_FLUSH_DATABASE=$(ECO_OUT)/final.odb CLOCK_CHECK_DATABASE=$(ECO_OUT)/final.odb \
-	    POWER_DATABASE=$(ECO_OUT)/final.odb XCHECK_RTL_ROOT=$(ECO_SRC) PAIRING_RTL_ROOT=$(ECO_SRC) \
-	    || { echo "own check $$check failed"; status=1; }; \
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	$(MAKE) -k -j 8 $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).rc) || true
+	@grep -h "^Stage " $(RELEASE_DIR)/grade-flow.log || true
+	@status=0; for step in $(RELEASE_STEPS); do \
+	  rc=$$(cat $(RELEASE_DIR)/$$step.rc 2>/dev/null || echo "not run"); \
+	  case " $(SIGNOFF_STEPS) " in *" $$step "*) \
+	    tail -n 1 $(RELEASE_DIR)/$$step.log | grep -q "^SIGNOFF PASS" || rc="$$rc, no SIGNOFF PASS";; esac; \
+	  if [ "$$rc" = 0 ]; then echo "release: step $$step passed"; else echo "release: step $$step failed ($$rc)"; status=1; fi; \
 	done; \
-	$(MAKE) grade-views || { echo "the grade's hand-off views failed"; status=1; }; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) grade-$$check $(GRADE_CHECK_VARS) || { echo "the grade's own check $$check failed"; status=1; }; \
-	done; \
-	wait $$eco_job || status=1; \
-	tail -n 40 $(call SIGNOFF_LOG,$(ECO_CONFIG)); \
-	wait $$grade_job || status=1; \
-	tail -n 40 $(call SIGNOFF_LOG,$(GRADE_CONFIG)); \
-	exit $$status
+	for step in $(SIGNOFF_STEPS); do echo "== $$step"; tail -n 40 $(RELEASE_DIR)/$$step.log; done; \
+	cat $(RELEASE_DIR)/timeline.txt; exit $$status

@@ -37,6 +37,11 @@ grade-synth grade-floorplan grade-place grade-cts grade-route-global grade-route
   grade-ci-flow: grade-%: grade-src
 	$(GRADE_MAKE) $*
 
+# The grade's flow through global placement, the first step of grade-ci-flow, on its own for CI
+.PHONY: grade-place-global
+grade-place-global: grade-src
+	$(GRADE_MAKE) $(GRADE_OUT)/5_global_place.odb
+
 grade-early: grade-src
 	$(GRADE_MAKE) $(GRADE_OUT)/5_global_place.odb
 	signoff run $(GRADE_CONFIG) --early $(GRADE_OUT)/5_global_place.odb --out build/ci/grade_early
