@@ -262,8 +262,9 @@ the rule that now prevents it. Their status gives the runs of that grade recorde
      - ``test=throughput`` measures 775 cycles a block at 11.111 ns, and ``test=fec_stall`` passes
        at the grade's clocks, both on the grade's RTL with its twiddle patch (lock, design, bench,
        coverage and mutants, in CI). In run grade-12 both runs pass on the final netlist from
-       every start, and on the synthesized netlist from all but one start, where the locked
-       testbench's stop-acknowledge check fails before the first reset (``signoff/pending``)
+       every start, and on the synthesized netlist from all but one start, where the
+       testbench's stop-acknowledge check failed before the first reset (row T1). With that
+       check fixed, both pass on grade-12's synthesized netlist from every start (run grade-13)
    * - S3
      - A 12-cycle DFE rule allowed a back-end loop that overflows phase B. Phase B fits 64
        symbols at four cycles each into 256 cycles. A register added to the DFE or carrier loop
@@ -295,3 +296,43 @@ the rule that now prevents it. Their status gives the runs of that grade recorde
        tree and +0.038 ns at sign-off (ss), so it lost less than the 0.35 ns raise. In grade-03,
        built past the gate by hand, the tree ended at -0.140 ns from about -0.17 ns placed.
        Release 2.0 (run grade-12, the same placement as grade-10) ends at +0.016 ns at sign-off
+
+Testbench
+---------
+
+Row T1 is a fault of the testbench, found when a gate-level run of the 90 MHz grade failed before
+its first reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - T1
+     - The stop-acknowledge check took power-up values as events. The first value of
+       ``pm_stop_req`` at time zero opened a release window ("the request fell at 0.000 ns"), and
+       a rise of ``pm_stop_ack`` out of a random start state set the check's flag, which nothing
+       cleared before the first reset ended. The acknowledge then fell under the power-up reset
+       and failed the check on the first core edge after it. No output is specified before its
+       domain's first reset, so such a start is legal. It failed sign-off's gate-level runs on the
+       grade's synthesized netlist from random start 2; release 1.2's bench had the same fault,
+       and its netlists' starts did not reach it.
+     - medium
+     - Only events after the power-up core reset count, and a core reset clears the flag with the
+       acknowledge (Clocking and resets, section Reset synchronizers). Four other checks that
+       could carry state from before a reset into a judgement after it are mended in the same
+       way: the port-release windows no longer open at the resets' values at time zero, the edges
+       into a core reset count from its assertion, and the symbol-held and AXI4-Lite response
+       checks are cleared by their resets even when the clock is stopped through them. They were
+       found by reading the checks, and no run is known to have reached them.
+     - Sign-off's gate-level runs of the grade's synthesized netlist from every start. ``make
+       grade-stop-ack-early`` and ``grade-stop-ack-late`` plant an acknowledge that falls one
+       edge early and one that stays high past edge 5, and each must fail the check;
+       ``grade-bench-control`` passes the same build of the unchanged RTL (``tb/README.rst``).
+     - fixed. All 24 gate-level runs of the grade pass from random starts 1 to 3 and from all
+       ones, and both planted faults fail the check (run grade-13's record)

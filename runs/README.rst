@@ -254,6 +254,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations, DRC and LVS pass, no antenna net, electrical pass
      - 74,192 synthesized, 46.28%
+   * - :doc:`grade-13 <grade-13/record>`
+     - d53ac13 to da19c05; no database built (grade-12's netlists)
+     - the testbench's power-up fault fixed: gatesim of the grade 24 of 24 from every start; the release make and CI rescheduled; plan of the next release run in :doc:`grade-14 <grade-14/plan>`
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 74,192 synthesized (grade-12's netlist)
 
 .. toctree::
    :hidden:
@@ -284,3 +293,5 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-10/record
    grade-11/record
    grade-12/record
+   grade-13/record
+   grade-14/plan
