@@ -255,14 +255,14 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0 router violations, DRC and LVS pass, no antenna net, electrical pass
      - 74,192 synthesized, 46.28%
    * - :doc:`grade-13 <grade-13/record>`
-     - d53ac13 to da19c05; no database built (grade-12's netlists)
-     - the testbench's power-up fault fixed: gatesim of the grade 24 of 24 from every start; the release make and CI rescheduled; plan of the next release run in :doc:`grade-14 <grade-14/plan>`
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - 74,192 synthesized (grade-12's netlist)
+     - the testbench fixed (d53ac13) and the release make rescheduled (da19c05); a rehearsal ``make signoff`` of 04f3bf7
+     - release 2.0, release 1.1 and the ECO: SIGNOFF PASS each (30, 31, 31 passed, lock checked), every database grade-12's to the bit, make in 3 h 05 min; plan of the release run in :doc:`grade-14 <grade-14/plan>`
+     - +0.016 at sign-off (ss)
+     - 0
+     - +0.049 at ff
+     - 0
+     - 0 router violations, DRC and LVS pass, no antenna net, electrical pass
+     - 74,192 synthesized, 46.28%
 
 .. toctree::
    :hidden:

@@ -4,9 +4,9 @@ grade-13: the testbench's power-up fault, the release make's schedule and CI
 What was run
 ------------
 
-No database was built in this run. It fixes the testbench fault that left release 2.0 SIGNOFF OPEN
-in run grade-12 (row T1 of the design review), shows what the fixed check still catches, and
-reschedules ``make signoff`` and ``make ci``. The sign-off runs below were made in the project's
+It fixes the testbench fault that left release 2.0 SIGNOFF OPEN in run grade-12 (row T1 of the
+design review), shows what the fixed check still catches, reschedules ``make signoff`` and ``make
+ci``, and ends with one rehearsal of the release make on the new schedule (last section). The sign-off runs below were made in the project's
 checkout at commit d53ac13's testbench, with ``build/`` a folder under ``/var/cache``. Gate-level
 runs read the grade's synthesized netlist and final database of run grade-12, copied from that
 run's build folder (``1_synth.v`` md5 ``6f8235a1572535ee294d89bed19ff914``, ``final.odb``
@@ -177,3 +177,62 @@ the 1,139 seconds lie on that path, and every other step ended inside it. Global
 914 s here against 833 s in grade-12 beside release 1.1's, since the steps at the lower priority
 still share the memory and caches. Run ci18, on aba81e4 with the steps in a chain beside a make
 signoff, took 1,358 s.
+
+A rehearsal of the release make
+-------------------------------
+
+``make signoff`` of commit 04f3bf7, in a fresh clone placed beside the project's checkout (so that
+the lock check ran, over the two locked limits files), with ``build/`` an empty folder under
+``/var/cache``, from 14:55:27 UTC, with nothing else running. It exited 0 at 18:00:55, after 3 h 05
+min. All 29 steps passed, and the three sign-off runs ended::
+
+    SIGNOFF PASS karisimbi_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS karisimbi_eq_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS karisimbi_eq_90mhz: 31 passed; not applicable: rebuilt, levels, faults
+
+In each, ``lock`` passed (0 of 2 locked files missing or changed) and the record check 17 of 17.
+The grade's gate-level check passed its 24 items from every start, and so did the base's and the
+ECO's. Every database is grade-12's to the bit (md5 of release 1.1's ``7_cts``,
+``8_global_route``, ``9_detail_route`` and ``final.odb``, the ECO's ``final.odb`` and the grade's
+``7_cts``, ``9_detail_route`` and ``final.odb``, as listed in ``runs/grade-14/plan.rst``), so the
+layout picture is grade-12's.
+
+The grade's figures are grade-12's: setup func +0.016 / +2.510 / +3.309 ns (ss / tt / ff), shift
++5.197 / +7.445 / +8.303; hold func +0.296 / +0.119 / +0.049, shift +0.342 / +0.119 / +0.049;
+``block_cycles`` 775; 74,192 synthesized cells; sign-off power 176.97 mW, IR drop 0.51%; lines
+99.866%, branches 99.276%, mutants 28 of 30 and 19 of 20. The make's own checks all passed and
+failed on their faults. On the grade's database: clock check PASS (core skew 0.280 ns at ff, with
+``cfg_clk`` 0.635 / 0.385 / 0.280 ns), its fault ``core_clk skew 3.707 ns``; power ratio 2.04%, its
+fault 68.11%; scan flush 18 chains and 8,724 flops, its fault ``chain 16``; views read back within
+0.001 ns over 56 arcs. On the ECO's: clock check PASS, its fault ``core_clk skew 3.469 ns``; power
+ratio 2.26%, its fault 70.71%; scan flush 18 chains and 8,652 flops, its fault ``chain 16``. On the
+patched sources of both: four-state run PASS (faults ``sym_valid between edges is x``) and pairing
+226 of 226 proved (faults 4 points unproven).
+
+Planned (``runs/grade-14/plan.rst``, written before this run) against actual, in hours and minutes
+from the start:
+
+====================  ===============  ===============  ===========================================
+step                  planned          actual           note
+====================  ===============  ===============  ===========================================
+sources               0:00 to 0:01     0:00 to 0:00
+base-flow             0:01 to 2:05     0:00 to 2:05     global placement 828 s, detailed route
+                                                        2,241 s, repair 3,068 s
+grade-flow            0:01 to 2:55     0:00 to 1:55     detailed route 2,019 s, repair 2,571 s
+source lane (8)       0:01 to 0:20     0:00 to 0:02
+eco                   2:05 to 2:23     2:05 to 2:16     five stages, 688 s
+signoff-base          2:05 to 2:50     2:05 to 2:35
+signoff-eco           2:23 to 3:13     2:16 to 2:48
+ECO lane (7)          2:23 to 3:30     2:16 to 2:52     views 10 min, power ratio and fault 15 min
+signoff-grade         2:55 to 3:45     2:35 to 3:05     waited for signoff-base, not for the grade
+grade lane (7)        2:55 to 4:05     1:55 to 2:32
+whole make            4:05             3:05
+====================  ===============  ===============  ===========================================
+
+The plan took the grade's flow to yield about 45 minutes to release 1.1's detailed route and
+repair. It yielded none that showed: the detailed routes of both ran side by side with the load
+near 21 and took 2,241 and 2,019 s (grade-12: 3,232 and 2,143 s), and the repair stages, mostly
+on one thread, did not compete. So the grade's GDS came an hour early, its lane ended before the
+sign-off runs, and its sign-off run waited for release 1.1's. The sign-off runs took 30, 31 and 30
+minutes, against 44 and 48 in grade-12, where the ECO's had not ended after 71. The make ended at
+3 h 05 min, 85 minutes inside the 4 h 30 min aim.
