@@ -52,6 +52,33 @@ for release 1.1's, and the end moves to about 4 h 40 min. The ECO's sign-off run
 not ended after 71 minutes beside the grade's sign-off run and the own checks, against 34 minutes
 in route-10; at 75 minutes here it would end at 3:38, still before the grade's lane.
 
+Revised after the rehearsal
+---------------------------
+
+Run grade-13 rehearsed this make on commit 04f3bf7 and ended in 3 h 05 min, all three sign-off runs
+passing. The estimate above took the grade's flow to yield 45 minutes to release 1.1's, which it
+did not. Taken from the rehearsal's times, the release run is expected as follows; the grade's
+sign-off run waits for release 1.1's, which is the longest path:
+
+====================  ========  ========
+step                  start     end
+====================  ========  ========
+sources               0:00      0:00
+base-flow             0:00      2:05
+grade-flow            0:00      1:55
+source lane (8)       0:00      0:03
+eco                   2:05      2:17
+signoff-base          2:05      2:35
+signoff-eco           2:17      2:48
+ECO lane (7)          2:17      2:53
+signoff-grade         2:35      3:06
+grade lane (7)        1:55      2:33
+whole make                      3:06
+====================  ========  ========
+
+A CI run beside it, as the plan allows, would slow the first half hour, when both global placements
+run, by some minutes.
+
 Databases expected
 ------------------
 
