@@ -72,8 +72,8 @@ Gate-level runs
 - after the row was removed (``signoff/pending`` deleted, since it held nothing else): ``PASS
   gatesim 24 of 24 items passed, 483 s``.
 
-The base's and the ECO's gate-level runs with the fixed testbench were not run here; the release
-run's sign-off runs include them.
+The base's and the ECO's gate-level runs with the fixed testbench were not run at this point; the
+rehearsal below ran them, and each passed 24 of 24 items.
 
 Coverage and mutants
 --------------------
