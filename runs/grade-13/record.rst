@@ -191,6 +191,12 @@ min. All 29 steps passed, and the three sign-off runs ended::
     SIGNOFF PASS karisimbi_eq_90mhz: 31 passed; not applicable: rebuilt, levels, faults
 
 In each, ``lock`` passed (0 of 2 locked files missing or changed) and the record check 17 of 17.
+After the make, the grade's database was signed off once more with the release bars (``signoff run
+signoff/karisimbi_eq_90mhz.toml --release -j 4``, its own ``--out``, 18:01 to 18:35 UTC, nothing
+beside it). Its report has ``release: true`` and it ended::
+
+    SIGNOFF PASS karisimbi_eq_90mhz: 31 passed; not applicable: rebuilt, levels, faults
+
 The grade's gate-level check passed its 24 items from every start, and so did the base's and the
 ECO's. Every database is grade-12's to the bit (md5 of release 1.1's ``7_cts``,
 ``8_global_route``, ``9_detail_route`` and ``final.odb``, the ECO's ``final.odb`` and the grade's
