@@ -178,6 +178,13 @@ the 1,139 seconds lie on that path, and every other step ended inside it. Global
 still share the memory and caches. Run ci18, on aba81e4 with the steps in a chain beside a make
 signoff, took 1,358 s.
 
+A second clean clone, of 61dbd1b (later commits change only documents), ran the same way from 18:35
+to 18:49 UTC with nothing else running and ended ``ci: 17 passed, 0 failed in 806 s`` (13 min 27 s
+for the script). Every step was faster by about the same share: global placement 630 s against
+914 s, grade-function 323 s against 427 s, synthesis 44 s against 74 s. The machine is a virtual
+one and had nothing of ours running in either case; the cause of the spread was not found, so the
+two figures stand side by side.
+
 A rehearsal of the release make
 -------------------------------
 
