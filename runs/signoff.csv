@@ -16,19 +16,19 @@ karisimbi_eq,timed_endpoints,37008
 karisimbi_eq,wire_length_um,4.23981e+06
 karisimbi_eq_90mhz,bench_block_cycles,775
 karisimbi_eq_90mhz,bench_cycles,67274
-karisimbi_eq_90mhz,cell_area_um2,893641
+karisimbi_eq_90mhz,cell_area_um2,893772
 karisimbi_eq_90mhz,core_area_um2,5.26521e+06
 karisimbi_eq_90mhz,die_area_um2,5.3879e+06
 karisimbi_eq_90mhz,excepted_endpoints,482
 karisimbi_eq_90mhz,exceptions,15
-karisimbi_eq_90mhz,hold_slack_ns,0.048219
+karisimbi_eq_90mhz,hold_slack_ns,0.048533
 karisimbi_eq_90mhz,max_delays_ns,10
 karisimbi_eq_90mhz,period_ns,11.111
-karisimbi_eq_90mhz,power_mw,176.975
-karisimbi_eq_90mhz,setup_slack_ns,0.03779
+karisimbi_eq_90mhz,power_mw,176.974
+karisimbi_eq_90mhz,setup_slack_ns,0.016263
 karisimbi_eq_90mhz,synth_cells,74192
 karisimbi_eq_90mhz,timed_endpoints,37245
-karisimbi_eq_90mhz,wire_length_um,3.81844e+06
+karisimbi_eq_90mhz,wire_length_um,3.81951e+06
 karisimbi_eq_eco,bench_block_cycles,775
 karisimbi_eq_eco,bench_cycles,72581
 karisimbi_eq_eco,cell_area_um2,861744
