@@ -335,4 +335,6 @@ its first reset.
        edge early and one that stays high past edge 5, and each must fail the check;
        ``grade-bench-control`` passes the same build of the unchanged RTL (``tb/README.rst``).
      - fixed. All 24 gate-level runs of the grade pass from random starts 1 to 3 and from all
-       ones, and both planted faults fail the check (run grade-13's record)
+       ones, and both planted faults fail the check (run grade-13's record). In the release run,
+       grade-14, the gate-level runs of all three configurations pass 24 of 24, and both faults
+       fail the check again on f371197

@@ -263,6 +263,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations, DRC and LVS pass, no antenna net, electrical pass
      - 74,192 synthesized, 46.28%
+   * - :doc:`grade-14 <grade-14/record>`
+     - f371197
+     - release run: one ``make signoff`` beside the checkout, lock checked; release 2.0 signed off
+     - +0.016 at sign-off (ss)
+     - 0
+     - +0.049 at ff
+     - 0
+     - 0 router violations, DRC and LVS pass, no antenna net, electrical pass
+     - 74,192 synthesized, 46.28%
 
 .. toctree::
    :hidden:
@@ -295,3 +304,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-12/record
    grade-13/record
    grade-14/plan
+   grade-14/record
