@@ -222,3 +222,11 @@ Seen and left alone
   and the four-state run's clock-gate model, not the sign-off's models.
 - The step times were 15% shorter than in the rehearsal on the same inputs; the times in the
   plan's revised table stand as the expected ones on a slower host.
+
+CI after the record
+-------------------
+
+A clean clone of d8f20e6 (this record and the README), with ``build/`` an empty folder under
+``/var/cache``, an empty HOME and nothing else running, ran ``.ci/run`` in ``env -i`` as above.
+It exited 0 after 831 s, ending ``ci: 17 passed, 0 failed in 830 s``, beside the 1,139 s and
+806 s of run grade-13's two idle runs.
