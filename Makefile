@@ -5,6 +5,7 @@ include flow/views.mk
 include tests/equiv/equiv.mk
 include flow/eco.mk
 include flow/grade_90mhz.mk
+include flow/spares.mk
 
 SIGNOFF_CONFIG := signoff/karisimbi_eq.toml
 # Folder of the own checks' results, the functional constraints that the clock and power checks read,
@@ -29,7 +30,7 @@ POWER_CLOCKS ?=
 .PHONY: ci model-test function early
 CI_DIR := build/ci
 CI_NICE := nice -n 10
-CI_STEPS := model-test function eco-function grade-function grade-xcheck grade-xcheck-fault \
+CI_STEPS := model-test function eco-function spares-design grade-function grade-xcheck grade-xcheck-fault \
   grade-rtl-pairing grade-rtl-pairing-fault route-check-fault grade-bench-control grade-stop-ack-early \
   grade-stop-ack-late grade-place grade-ci-flow grade-scan-flush grade-scan-flush-fault grade-early
 $(foreach step,$(CI_STEPS),$(eval CI_$(step) := $(CI_NICE) $(MAKE) -j1 $(step)))
@@ -133,12 +134,14 @@ grade-stop-ack-late: grade-src
 
 .PHONY: scan-flush scan-flush-fault
 
-# Scan flush through every chain of the placed netlist, or of the final one under make signoff
+# Scan flush through every chain of the placed netlist, or of the final one under make signoff. A flop
+# on no chain fails it, unless SCAN_EXCLUDE names it (the spare flops of release 1.3).
 SCAN_FLUSH_DATABASE ?= $(FLOW_OUT)/5_global_place.odb
+SCAN_EXCLUDE ?=
 
 scan-flush: $(SCAN_FLUSH_DATABASE)
 	@mkdir -p $(CHECK_OUT)/scan_flush
-	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=$(CHECK_OUT)/scan_flush \
+	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=$(CHECK_OUT)/scan_flush SCAN_EXCLUDE="$(SCAN_EXCLUDE)" \
 	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee $(CHECK_OUT)/scan_flush/netlist.log
 	@test -s $(CHECK_OUT)/scan_flush/karisimbi_eq.v
 	python3 tests/scan/run_flush.py $(CHECK_OUT)/scan_flush/karisimbi_eq.v $(CHECK_OUT)/scan_flush/chains.txt \
@@ -148,7 +151,7 @@ scan-flush: $(SCAN_FLUSH_DATABASE)
 # The same flush with one scan input of chain 16 tied low must fail on that chain alone
 scan-flush-fault: $(SCAN_FLUSH_DATABASE)
 	@mkdir -p $(CHECK_OUT)/scan_flush
-	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=$(CHECK_OUT)/scan_flush \
+	SCAN_DATABASE=$(SCAN_FLUSH_DATABASE) SCAN_OUT=$(CHECK_OUT)/scan_flush SCAN_EXCLUDE="$(SCAN_EXCLUDE)" \
 	  openroad -no_init -exit scripts/scan_netlist.tcl 2>&1 | tee $(CHECK_OUT)/scan_flush/netlist.log
 	python3 tests/faults/scan_tie_input.py $(CHECK_OUT)/scan_flush/karisimbi_eq.v $(CHECK_OUT)/scan_flush/chain_members.txt 16 \
 	  $(CHECK_OUT)/scan_flush/fault/karisimbi_eq.v
@@ -206,15 +209,17 @@ power-ratio-fault:
 
 .PHONY: signoff
 
-# Release 1.2 (release 1.1 and its ECO) and the 90 MHz grade of release 2.0 in one make. Each step is
+# Release 1.2 (release 1.1 and its ECO), release 1.3 (the ECO's database with spare cells) and the
+# 90 MHz grade of release 2.0 in one make. Each step is
 # a target of its own under build/release/, and make starts it as soon as the steps whose databases it
 # reads have ended: release 1.1's flow and the grade's at once, release 1.1's sign-off run and the ECO
 # on release 1.1's final database, the ECO's sign-off run on the ECO's, and the grade's sign-off run
 # once the grade's GDS and the ECO's final database (which its [frozen] table reads) are written and
-# release 1.1's sign-off run has ended, so that at most two sign-off runs share the machine. The own
-# checks run one at a time in three lanes: those that read only the patched sources from the start,
-# the hand-off views and the database checks of the ECO once it is written, and those of the grade
-# once its GDS is written. The grade's flow and the lanes run at a lower priority than release 1.1's
+# release 1.1's sign-off run has ended. Release 1.3 is made once the ECO's database is written, and
+# its sign-off run starts once the ECO's has ended, so that at most two sign-off runs share the
+# machine. The own checks run one at a time in three lanes: those that read only the patched sources
+# from the start, the hand-off views and the database checks of the ECO once it is written and then
+# those of release 1.3, and those of the grade once its GDS is written. The grade's flow and the lanes run at a lower priority than release 1.1's
 # flow, the ECO and the sign-off runs, which lie on the longest path. Every tool keeps its pinned
 # thread count, so no database depends on what runs beside it or on its priority. A step runs even
 # when a step before it failed; its exit status goes to STEP.rc, its output to STEP.log and its start
@@ -225,6 +230,10 @@ SOURCE_CHECKS := xcheck xcheck-fault rtl-pairing rtl-pairing-fault
 DATABASE_CHECKS := clock-check clock-check-fault power-ratio power-ratio-fault scan-flush scan-flush-fault
 ECO_CHECK_VARS := SCAN_FLUSH_DATABASE=$(ECO_OUT)/final.odb CLOCK_CHECK_DATABASE=$(ECO_OUT)/final.odb \
   POWER_DATABASE=$(ECO_OUT)/final.odb XCHECK_RTL_ROOT=$(ECO_SRC) PAIRING_RTL_ROOT=$(ECO_SRC)
+SPARES_CHECKS := spare-check spare-check-fault $(DATABASE_CHECKS)
+SPARES_CHECK_VARS := CHECK_OUT=$(SPARES_OUT)/checks SCAN_FLUSH_DATABASE=$(SPARES_OUT)/final.odb \
+  CLOCK_CHECK_DATABASE=$(SPARES_OUT)/final.odb POWER_DATABASE=$(SPARES_OUT)/final.odb \
+  SPARE_CHECK_DATABASE=$(SPARES_OUT)/final.odb SCAN_EXCLUDE='spare_*'
 LANE_NICE := nice -n 15
 
 # The commands of the steps
@@ -232,22 +241,26 @@ RELEASE_sources := $(MAKE) -j1 eco-src grade-src $(KIT_VIEWS)
 RELEASE_base-flow := $(MAKE) -j1 $(FLOW_OUT)/final.gds
 RELEASE_grade-flow := nice -n 10 $(MAKE) -j1 grade-gds
 RELEASE_eco := $(MAKE) -j1 eco-gds
+RELEASE_spares := $(MAKE) -j1 spares-gds
 RELEASE_signoff-base := signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4
 RELEASE_signoff-eco := signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j 4
 RELEASE_signoff-grade := signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) -j 4
+RELEASE_signoff-spares := signoff run $(SPARES_CONFIG) $(SIGNOFF_ARGS) -j 4
 RELEASE_eco-views := $(LANE_NICE) $(MAKE) -j1 views FLOW_OUT=$(ECO_OUT)
 RELEASE_grade-views := $(LANE_NICE) $(MAKE) -j1 grade-views
+RELEASE_spares-views := $(LANE_NICE) $(MAKE) -j1 views FLOW_OUT=$(SPARES_OUT) VIEWS_OUT=$(SPARES_OUT)/views
+$(foreach check,$(SPARES_CHECKS),$(eval RELEASE_spares-$(check) := $(LANE_NICE) $(MAKE) -j1 $(check) $(SPARES_CHECK_VARS)))
 $(foreach check,$(SOURCE_CHECKS) $(DATABASE_CHECKS),\
   $(eval RELEASE_eco-$(check) := $(LANE_NICE) $(MAKE) -j1 $(check) $(ECO_CHECK_VARS))\
   $(eval RELEASE_grade-$(check) := $(LANE_NICE) $(MAKE) -j1 grade-$(check) $(GRADE_CHECK_VARS)))
 
 # The lanes of own checks, each step after the one before it
 SOURCE_LANE := $(addprefix eco-,$(SOURCE_CHECKS)) $(addprefix grade-,$(SOURCE_CHECKS))
-ECO_LANE := eco-views $(addprefix eco-,$(DATABASE_CHECKS))
+ECO_LANE := eco-views $(addprefix eco-,$(DATABASE_CHECKS)) spares-views $(addprefix spares-,$(SPARES_CHECKS))
 GRADE_LANE := grade-views $(addprefix grade-,$(DATABASE_CHECKS))
-RELEASE_STEPS := sources base-flow grade-flow eco signoff-base signoff-eco signoff-grade \
+RELEASE_STEPS := sources base-flow grade-flow eco spares signoff-base signoff-eco signoff-grade signoff-spares \
   $(SOURCE_LANE) $(ECO_LANE) $(GRADE_LANE)
-SIGNOFF_STEPS := signoff-base signoff-eco signoff-grade
+SIGNOFF_STEPS := signoff-base signoff-eco signoff-grade signoff-spares
 
 define release_after
 $(RELEASE_DIR)/$(1).rc: $(addprefix $(RELEASE_DIR)/,$(addsuffix .rc,$(2)))
@@ -262,6 +275,9 @@ $(eval $(call release_after,eco,base-flow))
 $(eval $(call release_after,signoff-base,base-flow))
 $(eval $(call release_after,signoff-eco,eco))
 $(eval $(call release_after,signoff-grade,grade-flow eco signoff-base))
+$(eval $(call release_after,spares,eco))
+$(eval $(call release_after,signoff-spares,spares signoff-eco))
+$(eval $(call release_after,spares-views,spares))
 $(eval $(call release_after,$(firstword $(SOURCE_LANE)),sources))
 $(eval $(call release_after,$(firstword $(ECO_LANE)),eco))
 $(eval $(call release_after,$(firstword $(GRADE_LANE)),grade-flow))

@@ -77,6 +77,7 @@ proc clock_port {inst} {
 # so that the flush fails on it by name.
 set chain_file [open $out/chains.txt w]
 set member_file [open $out/chain_members.txt w]
+set chained [dict create]
 puts $chain_file "# chain length clock"
 set chain 0
 set broken 0
@@ -109,6 +110,7 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set index 0
   foreach inst $members {
     puts $member_file "$chain $index [$inst getName]"
+    dict set chained [$inst getName] 1
     incr index
   }
   puts "Scan chain $chain: [join $clocks ,], $length flops"
@@ -118,6 +120,31 @@ close $chain_file
 close $member_file
 if {$chain == 0} {
   error "$database has no scan_in ports"
+}
+
+# Flops on no chain. Only names that SCAN_EXCLUDE matches (glob patterns, the spare flops of release
+# 1.3) may be off every chain; any other such flop fails.
+set excluded_patterns [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
+set excluded 0
+set unchained {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {__(s|se)?df\w+$} $master] || [dict exists $chained [$inst getName]]} continue
+  set skip 0
+  foreach pattern $excluded_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    incr excluded
+  } else {
+    lappend unchained [$inst getName]
+  }
+}
+puts "Flops on no chain: [expr {$excluded + [llength $unchained]}], of which $excluded excluded by name ($excluded_patterns)"
+if {[llength $unchained]} {
+  error "[llength $unchained] flops are on no scan chain, such as [lrange $unchained 0 4]"
 }
 
 # Stitching moves each scan_out port off the net of its tie buffer, and that net keeps the port's

@@ -1,0 +1,66 @@
+# Release 1.3: spare cells in release 1.2's final database
+
+SPARES_OUT := build/spares
+SPARES_STAMPS := $(SPARES_OUT)/stamps
+SPARES_CONFIG := signoff/karisimbi_eq_spares.toml
+
+define spares_stamp
+$(SPARES_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(SPARES_STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call spares_stamp,place,flow/spares_place.py))
+$(eval $(call spares_stamp,route,flow/spares_route.py flow/settings.tcl flow/late_settings.tcl flow/checks.tcl))
+$(eval $(call spares_stamp,splice,flow/spares_splice.py))
+$(eval $(call spares_stamp,final,flow/final.tcl $(OPENROAD_LATE)))
+
+.PHONY: spares-place spares-route spares-final spares-gds spares-signoff
+
+spares-place: $(SPARES_OUT)/1_spares.odb
+spares-route: $(SPARES_OUT)/9_eco.odb
+spares-final: $(SPARES_OUT)/final.odb
+spares-gds: $(SPARES_OUT)/final.gds
+
+$(SPARES_OUT)/kit/stamp: $(KIT_VIEWS)
+	rm -rf $(SPARES_OUT)/kit
+	mkdir -p $(SPARES_OUT)/kit
+	cp $(KIT_VIEWS) $(SPARES_OUT)/kit/
+	touch $@
+
+# The spares on free filler sites of release 1.2's final database, with their tie nets and stubs
+$(SPARES_OUT)/1_spares.odb: $(SPARES_STAMPS)/place.sha $(ECO_OUT)/final.odb $(SPARES_OUT)/kit/stamp
+	@mkdir -p $(SPARES_OUT)/reports
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT) SPARES_START=$(ECO_OUT)/final.odb \
+	  openroad -python -exit flow/spares_place.py,spares_1_place)
+
+# The tie nets, routed in a scratch copy with every start net held as obstructions
+$(SPARES_OUT)/spares_routes.json: $(SPARES_STAMPS)/route.sha $(SPARES_OUT)/1_spares.odb
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_route.py,spares_2_route)
+
+$(SPARES_OUT)/9_eco.odb: $(SPARES_STAMPS)/splice.sha $(SPARES_OUT)/spares_routes.json
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_splice.py,spares_3_splice)
+
+# The final database and timing on extracted wires, as for the ECO. A setup or hold miss stops here.
+$(SPARES_OUT)/final.odb: $(SPARES_STAMPS)/final.sha $(SPARES_OUT)/9_eco.odb
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -no_init -exit flow/final.tcl,spares_4_final)
+	python3 scripts/eco_slack.py $(FLOW_OUT)/logs/spares_4_final.log
+
+$(SPARES_OUT)/final.gds: $(SPARES_OUT)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --output $(SPARES_OUT)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(SPARES_OUT) --use-relative-paths
+	$(call run_stage,klayout -zz -rd design_name=karisimbi_eq -rd in_def=$(SPARES_OUT)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SPARES_OUT)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,spares_5_gds)
+	test -s $(FLOW_OUT)/logs/spares_5_gds.log
+	! grep -q "ERROR" $(FLOW_OUT)/logs/spares_5_gds.log
+
+spares-signoff: $(SPARES_OUT)/final.gds
+	signoff run $(SPARES_CONFIG) $(SIGNOFF_ARGS) -j 4
+
+# CI: release 1.3's lock and design checks. Its RTL and testbench are the ECO's patched copy, byte for
+# byte (both read eco/design.json), so the ECO's bench runs in CI serve it as well.
+.PHONY: spares-design
+spares-design: eco-src
+	signoff run $(SPARES_CONFIG) --only lock,design -j 4 --out build/ci/spares_design
