@@ -207,6 +207,57 @@ power-ratio-fault:
 	cat $(CHECK_OUT)/power/fault/report.txt
 	tail -n 1 $(CHECK_OUT)/power/fault/report.txt | grep "^POWER RATIO FAIL stopped power is"
 
+.PHONY: spare-check spare-check-fault
+
+# Reach, ties, output stubs, tie-cell padding, isolation and dont_touch of release 1.3's spares, measured
+# from release 1.2's registers and logic cells. The database is not a prerequisite, so that the check
+# never starts the flow; a missing one fails it.
+SPARES_CHECK_DATABASE ?= build/spares/final.odb
+SPARES_CHECK_START ?= build/eco/final.odb
+SPARE_CHECK = openroad -python -exit scripts/spare_check.py
+
+spare-check:
+	@mkdir -p $(CHECK_OUT)/spare_check
+	SPARE_DATABASE=$(SPARES_CHECK_DATABASE) SPARE_START=$(SPARES_CHECK_START) SPARE_OUT=$(CHECK_OUT)/spare_check \
+	  $(SPARE_CHECK) 2>&1 | tee $(CHECK_OUT)/spare_check/check.log
+	tail -n 1 $(CHECK_OUT)/spare_check/report.txt | grep -x "SPARE CHECK PASS"
+
+# The same check on four copies with one fault planted in each must fail on that fault: a cluster
+# removed, a spare input left floating, an output stub destroyed, a tie cell abutting a cell. Each copy's
+# report must hold a FAIL line of its fault that the unfaulted database's report lacks, and where the
+# unfaulted database passes, that fault must be the first reason.
+SPARE_FAULTS := cluster floating stub abut
+SPARE_FAULT_REASON_cluster := distance [a-z0-9_]* [0-9.]* um over 200 um at
+SPARE_FAULT_REASON_floating := floating input spare_[0-9]*_dfrbp_1_[0-9]*/D$$
+SPARE_FAULT_REASON_stub := no stub on spare_[0-9]*_buf_4_[0-9]*/X: net spare_[0-9]*_buf_4_[0-9]*_X has no wire$$
+SPARE_FAULT_REASON_abut := tie cell spare_[0-9]*_tie abuts on the \(left\|right\)
+SPARE_FAULT_DIR = $(CHECK_OUT)/spare_check/fault
+.PHONY: spare-check-fault-base $(SPARE_FAULTS:%=spare-check-fault-%)
+
+spare-check-fault: $(SPARE_FAULTS:%=spare-check-fault-%)
+
+spare-check-fault-base:
+	rm -rf $(SPARE_FAULT_DIR)/base
+	mkdir -p $(SPARE_FAULT_DIR)/base
+	-SPARE_DATABASE=$(SPARES_CHECK_DATABASE) SPARE_START=$(SPARES_CHECK_START) SPARE_OUT=$(SPARE_FAULT_DIR)/base \
+	  $(SPARE_CHECK) > $(SPARE_FAULT_DIR)/base/check.log 2>&1
+	tail -n 1 $(SPARE_FAULT_DIR)/base/report.txt | grep "^SPARE CHECK "
+
+$(SPARE_FAULTS:%=spare-check-fault-%): spare-check-fault-%: spare-check-fault-base
+	rm -rf $(SPARE_FAULT_DIR)/$*
+	mkdir -p $(SPARE_FAULT_DIR)/$*
+	SPARE_DATABASE=$(SPARES_CHECK_DATABASE) SPARE_FAULT=$* SPARE_FAULT_OUT=$(SPARE_FAULT_DIR)/$*/faulted.odb \
+	  openroad -python -exit tests/faults/spare_faults.py 2>&1 | tee $(SPARE_FAULT_DIR)/$*/fault.log
+	@test -s $(SPARE_FAULT_DIR)/$*/faulted.odb
+	if SPARE_DATABASE=$(SPARE_FAULT_DIR)/$*/faulted.odb SPARE_START=$(SPARES_CHECK_START) SPARE_OUT=$(SPARE_FAULT_DIR)/$* \
+	  $(SPARE_CHECK) > $(SPARE_FAULT_DIR)/$*/check.log 2>&1; then \
+	  cat $(SPARE_FAULT_DIR)/$*/check.log; echo "the spare check passed a copy with the $* fault planted on purpose"; exit 1; fi
+	grep "^FAIL \|^SPARE CHECK" $(SPARE_FAULT_DIR)/$*/report.txt
+	tail -n 1 $(SPARE_FAULT_DIR)/$*/report.txt | grep "^SPARE CHECK FAIL "
+	grep -v -x -F -f $(SPARE_FAULT_DIR)/base/report.txt $(SPARE_FAULT_DIR)/$*/report.txt | grep "^FAIL $(SPARE_FAULT_REASON_$*)"
+	if tail -n 1 $(SPARE_FAULT_DIR)/base/report.txt | grep -qx "SPARE CHECK PASS"; then \
+	  tail -n 1 $(SPARE_FAULT_DIR)/$*/report.txt | grep "^SPARE CHECK FAIL $(SPARE_FAULT_REASON_$*)"; fi
+
 .PHONY: signoff
 
 # Release 1.2 (release 1.1 and its ECO), release 1.3 (the ECO's database with spare cells) and the
@@ -233,7 +284,7 @@ ECO_CHECK_VARS := SCAN_FLUSH_DATABASE=$(ECO_OUT)/final.odb CLOCK_CHECK_DATABASE=
 SPARES_CHECKS := spare-check spare-check-fault $(DATABASE_CHECKS)
 SPARES_CHECK_VARS := CHECK_OUT=$(SPARES_OUT)/checks SCAN_FLUSH_DATABASE=$(SPARES_OUT)/final.odb \
   CLOCK_CHECK_DATABASE=$(SPARES_OUT)/final.odb POWER_DATABASE=$(SPARES_OUT)/final.odb \
-  SPARE_CHECK_DATABASE=$(SPARES_OUT)/final.odb SCAN_EXCLUDE='spare_*'
+  SPARES_CHECK_DATABASE=$(SPARES_OUT)/final.odb SCAN_EXCLUDE='spare_*'
 LANE_NICE := nice -n 15
 
 # The commands of the steps

@@ -338,3 +338,76 @@ its first reset.
        ones, and both planted faults fail the check (run grade-13's record). In the release run,
        grade-14, the gate-level runs of all three configurations pass 24 of 24, and both faults
        fail the check again on f371197
+
+Spare cells
+-----------
+
+Rows P1 to P6 review the spare-cell plan of release 1.3, and each fix is now part of
+:doc:`specification` (section "Spare cells (release 1.3)"). Their status gives run spares-01, the
+stage's first run. The results of the spare check and of sign-off will come from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - P1
+     - Spares placed into filler gaps short the routing above them. A ``dfrbp_1`` in a 10 um
+       filler gap has its ``RESET_B`` pin and two obstructions as met1 bars across three of the
+       six free met1 tracks of its row. Any start net on those tracks then shorts and must move.
+       A moved net can come back with an antenna or hold fault, and the frozen netlist bars the
+       diode or buffer that would mend it.
+     - high
+     - Sites are chosen on the routed shapes of the start nets, which are held while only the
+       spares' tie nets are routed. Any start net that still moves is listed.
+     - The ``[frozen]`` figure ``nets_rerouted`` and the record's list of those nets. Sign-off of
+       ``karisimbi_eq_spares`` (frozen placement and netlist, routing, antennas, timing).
+     - rule in the placement step. Run spares-01 placed every cluster under it. Sign-off pending
+   * - P2
+     - The cluster's tie cell could break DRC. A ``conb_1`` that abuts an ``o21ai_0`` or an
+       ``and3_1`` breaks rule npc.2.
+     - high
+     - One filler site of padding on each side of every ``conb_1``.
+     - The spare check's abutment test, which must fail on its planted fault. Sign-off's DRC.
+     - padding in the placement step of run spares-01. Spare check and sign-off pending
+   * - P3
+     - A square grid wasted half its clusters and could lose one unseen. On a square grid of
+       pitch p the farthest point is p away from a grid point, and with one interior cluster
+       removed every point is still within p of a neighbour, so the planted fault passes the
+       distance check. Half the grid, a checkerboard, already meets the bound, and the plan left
+       no room for the cluster's own size.
+     - high
+     - A checkerboard lattice with 180 um spacing, which leaves 20 um for the cluster and
+       legalization. A removed cluster leaves a 360 um hole, and the distance is measured to each
+       kind of spare.
+     - The spare check's planted fault (one interior cluster removed) and its distance figure.
+     - lattice and added clusters in run spares-01. Spare check pending
+   * - P4
+     - Spare outputs could not be reached on met1 to met4. Every logic pin is on li1, an open
+       output has no mcon, and mcon may not change in a metal-only change.
+     - high
+     - Every spare pin is reached on met1 in release 1.3, the inputs through their tie wires and
+       the outputs through met1 stubs.
+     - The spare check, which fails on a missing stub. The metal-only release's ``[frozen]``
+       ``base_layers``.
+     - run spares-01 drew a stub on every spare output. Spare check pending
+   * - P5
+     - Antenna repair in a metal-only change needs a diode that is not there. A spare ``nand2_1``
+       input (gate area 0.2475 um2) reached by 200 um of met2 has a side-area ratio of about 566
+       against the limit of 400.
+     - medium
+     - Two ``diode_2`` in every cluster, tied like every other input, and jumpers.
+     - The metal-only release's antenna check.
+     - two diodes in every cluster of run spares-01. No metal-only change has been made
+   * - P6
+     - ``dont_touch`` blocks the later reconnection. A spare marked dont_touch cannot be
+       reconnected (ODB-0370, ODB-0369).
+     - low
+     - The change that uses a spare clears dont_touch first and lists the spares that it used.
+     - The metal-only release's ECO script and record.
+     - rule for the metal-only change. No such change has been made

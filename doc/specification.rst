@@ -668,6 +668,241 @@ through the stage, and the electrical check failed on them. The grade allows fiv
 antenna repair after that, where release 1.2 allows three, because each round's reroute can give
 an SRAM input a new run over the rule that only the next round buffers (run grade-11).
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is release 1.2's final database with spare cells added, so that the next change can be
+made in metal alone. No cell of release 1.2 moves, changes size or loses a connection. The spares
+take sites that fillers held, and sign-off's ``[frozen]`` table holds ports, pins, pin order,
+outline, placement, clock tree and netlist against release 1.2's final database, with every name
+``spare_*`` excepted (``signoff/karisimbi_eq_spares.toml``). The stage is ``flow/spares.mk``, and
+it works under ``build/spares``. ``make spares-place`` places the spares (``flow/spares_place.py``),
+``make spares-route`` routes their tie nets (``flow/spares_route.py`` and
+``flow/spares_splice.py``), ``make spares-final`` writes the final database and times it on
+extracted wires, stopping on any setup or hold miss as the ECO does, and ``make spares-gds`` writes
+the GDS. ``make spares-signoff`` signs the database off.
+
+The spares stand in clusters. A cluster holds 19 spare cells and one ``conb_1`` tie cell, and the
+clusters are spread so that every register and logic cell of release 1.2 has a spare of every
+kind within 200 um (Manhattan, centre to centre).
+
+Mix of a cluster
+~~~~~~~~~~~~~~~~
+
+The mix follows the cells that release 1.2 uses most, because a metal-only change rebuilds a small
+piece of the logic that is already there. The table counts the instances of each master in release
+1.2's final database, with fillers and taps aside.
+
+==========  =========  ==========  =========
+cell        instances  cell        instances
+==========  =========  ==========  =========
+xnor2_1     11,352     maj3_1      2,081
+nand2_1     11,118     nand2b_1    2,011
+nor2_1      7,912      mux2_1      1,883
+diode_2     7,294      nor2b_1     1,623
+buf_2       6,338      nand3_1     1,224
+sdfxtp_1    6,116      sdfrbp_1    1,119
+a21oi_1     4,795      o21ai_1     640
+xor2_1      4,752      sdfxtp_4    570
+o21ai_0     4,144      sdfxtp_2    528
+a22oi_1     3,272      sdfrbp_2    298
+buf_4       3,013      inv_1       18
+clkinv_1    2,295
+==========  =========  ==========  =========
+
+The ``diode_2`` cells are the route's antenna diodes. Every register is a scan flop, 8,652 in all,
+of which 7,214 have no reset (``sdfxtp_*``), 1,417 have an asynchronous reset (``sdfrbp_*``) and
+21 have a set (``sdfstp_*``).
+
+==========  =====  ===  ===============================================================
+cell        count  tie  reason
+==========  =====  ===  ===============================================================
+dfrbp_1     2      LO   the registers' asynchronous-reset type (``sdfrbp_1`` without its
+                        scan multiplexer)
+dfxtp_1     2      LO   registers without reset (``sdfxtp_1`` without its scan
+                        multiplexer), five times as many as those with reset
+mux2_1      1      HI   a choice between two nets in one cell
+xor2_1      1      HI   much used in the datapath
+xnor2_1     1      HI   the most used cell
+a22oi_1     1      HI   two AND terms into one NOR, much used
+buf_4       1      LO   drives a new long net (below)
+a21oi_1     1      HI   much used complex gate
+o21ai_0     1      HI   much used complex gate
+nand2_1     2      HI   the commonest two-input gates, from which any small function can
+                        be built
+nor2_1      2      HI   as ``nand2_1``
+clkinv_1    2      HI   the inverter that synthesis and repair use (``inv_1`` is almost
+                        unused)
+diode_2     2      LO   antenna repair of a new long wire in a metal-only change
+conb_1      1           the cluster's tie cell, which drives the LO and HI nets
+total       20          182.7 um2 (146 sites), from the cells' LEF sizes
+==========  =====  ===  ===============================================================
+
+The spare flops are plain flops, because a spare is on no scan chain and needs no scan
+multiplexer. Registers with a set get no spare of their own. A ``dfrbp_1`` with an inverted D,
+read at ``Q_N``, serves as one.
+
+Drive of the buffer
+~~~~~~~~~~~~~~~~~~~
+
+The ``buf_4`` must drive a 400 um net at 75 MHz within the design's slew limit (``set_max_transition
+1.0`` in ``constraints/karisimbi_eq_common.sdc``) at the slow corner, ss_100C_1v60. We take the net
+as met3, which has the higher capacitance of met2 and met3 in the flow's wire estimate. The
+platform's layer RC gives met3 0.215 fF/um, and ``flow/layer_rc.tcl`` scales it by 1.04 for the
+slow corner (``set_corner_rc slow 1.04 1.17``), which gives 0.224 fF/um and 89.4 fF for 400 um
+(met2 would give 0.142 fF/um). With one load pin, an ``xnor2_1`` input of 4.4 fF, the largest input
+among the cluster's gates, the load is 93.9 fF. The output transition of pin X comes from the
+Liberty file ``sky130_fd_sc_hd__ss_100C_1v60.lib`` at an input slew of 0.22 ns, one of the table's
+points, and interpolated in load.
+
+========  ========================  ==========================  ===============================
+cell      rise transition at        fall transition at          met3 with one pin at which the
+          93.9 fF                   93.9 fF                     rise reaches 1.0 ns
+========  ========================  ==========================  ===============================
+buf_4     0.42 ns                   0.22 ns                     about 1,020 um
+buf_2     0.72 ns                   0.41 ns                     about 570 um
+========  ========================  ==========================  ===============================
+
+The input slew hardly matters, since ``buf_4`` gives 0.418 ns at an input slew of 1.0 ns. The
+wire's resistance (73 ohm for 400 um of met3 at the slow corner) adds less than 0.01 ns at the far
+pin. ``buf_2`` would pass at 400 um with one pin, but a detour or a second load takes it towards the
+limit, while ``buf_4`` keeps more than half the limit in hand.
+
+Lattice
+~~~~~~~
+
+The clusters stand on a checkerboard lattice, a square grid turned by 45 degrees, with 180 um
+between neighbouring lattice rows and columns. The diamonds of radius 180 um (Manhattan) round its
+points tile the plane, so in an unbounded plane every point is within 180 um of a lattice point.
+A square grid of pitch p leaves the centre of each square p away from its four corners and needs
+twice as many points for the same radius. A missing point of a square grid also leaves its place
+only p away from its neighbours, and the distance check cannot see it, while a missing point of the
+checkerboard leaves a hole of 360 um. The last 20 um of the 200 um bound is left for the cluster's
+extent and for legalization.
+
+The core is 2,714.92 x 1,939.36 um, and the eight SRAMs take about 1.7 mm2 of it. A lattice point
+serves 2 x 180 x 180 um2, and the 3.5 mm2 of logic area needs about 54 points in the ideal case.
+The covering radius only holds in an unbounded plane, however. The core's edges and the SRAMs cut
+it, and cells along an SRAM's side or the core's edge then lie up to about 340 um from the nearest
+remaining lattice point. The placement step therefore chooses the clusters' targets in three steps.
+
+#. It tries the lattice's offset from the core's lower-left corner on a 20 um step over one period,
+   and drops the points that fall inside an SRAM or its 10 um halo.
+#. For each offset it adds targets one at a time, each at the point of a 20 um grid clear of the
+   SRAMs that brings the most of the remaining cells within 185 um, until every cell is. The search
+   judges every tenth cell, and it keeps the offset that needs the fewest targets in all. For that
+   offset the cells that the sample missed are then added until every cell is within 185 um.
+#. It places the clusters, and measures for every kind of spare the distance from every register
+   and logic cell to the nearest spare of that kind. Where a flop had to go far from its target in a
+   crowded area, some cells are beyond 198 um of a kind, and targets are added where they cover the
+   most of those cells, in rounds, until no cell is.
+
+The 15 um between 185 and 200 um is left for the cluster's own extent, and the last 2 um for the
+check's margin.
+
+Placement of a cluster
+~~~~~~~~~~~~~~~~~~~~~~
+
+No placer runs. The start cells are locked during the step and keep their place, and only fillers
+are removed. Each cell of a cluster, widest first, goes to the position nearest its target
+(Manhattan) on consecutive filler sites within a window of +-40 um by +-24 um, widened in steps up
+to six times where nothing fits. A position counts only where no li1 or mcon shape of a start net
+lies in the cell, no start net's met1 comes within the met1 spacing (0.14 um) of the spare's own
+met1 (its pins and obstructions), and every signal pin keeps at least one access point (an mcon on
+the pin's li1, on a met1 track, with its met1 pad) clear of start-net met1 by the spacing. A
+position whose whole row band between the rails is free of start-net shapes counts 10 um nearer
+than it is, because the tie wires and stubs then have the cell's met1 to themselves. Besides the
+row's own orientation, a cell may be mirrored about the y axis (``MY`` in an ``R0`` row,
+``R180`` in an ``MX`` row), which moves its met1 bars and pins along the row.
+
+A ``dfrbp_1`` is the hardest cell to place in the dense middle of the die, because its ``RESET_B``
+pin and two obstructions are met1 bars across three of the six free met1 tracks of its row. A
+``conb_1`` gets one filler site of padding on each side, since it breaks rule npc.2 where it abuts
+an ``o21ai_0`` or an ``and3_1``. The sites that removed fillers held and no spare takes get new
+fillers (``spare_fill_N``).
+
+Ties, stubs and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The inputs of the flops, the buffer and the diodes are tied to the ``conb_1``'s LO. The ``dfrbp_1``
+then sit in reset, and every flop's clock is low. The inputs of the gates are tied to HI. Each
+output has a net of its own with a met1 stub and no load. The stub is an ``L1M1_PR`` mcon on the
+pin's li1 and one met1 track pitch (0.34 um) of wire up or down. Every logic pin is on li1, and a
+metal-only change may not add an mcon. Every spare pin must therefore already be reached on met1,
+the inputs through their tie wires and the outputs through their stubs. The spares are not scan
+flops and are on no chain or clock tree. Every spare and every spare net carries dont_touch, to
+avoid any later repair using or removing them.
+
+The placement step starts the incremental global route before its first edit, so that only the
+new nets get guides. The tie nets are then routed by the ECO's route stage
+(``flow/functional_eco_route.tcl``, with its antenna rounds), which routes the nets that have no
+wire. The router also moves a start net where the access point that it picks for a spare's pin, or
+a tie wire, needs that net's track, so the start nets are not held exactly. Every start net whose
+wire differs from release 1.2's is listed in ``build/spares/spares_rerouted.txt`` with the spare
+nearest to its changed shapes, and the run record gives the count and the list. We first held the
+start nets as special wiring in a scratch copy of the database and routed only the tie nets there.
+That route left about 95 shorts and spacing violations after 36 iterations, at spare pins whose
+access the router took under a start net's met1, and the router then stopped with a segmentation
+fault while writing its access points back (run spares-01's record), so the scratch copy was given
+up.
+
+``flow/spares_stubs.py`` then draws each output's stub at the first of its access points whose met1
+clears every other net's met1 by the spacing and whose cut clears every other mcon. The stubs come
+after the route, because a stub drawn first can take the met1 that a neighbouring input's access
+needs, and a router does not route a net with one pin.
+
+Names follow the cluster. Clusters are ``spare_NN``, their cells ``spare_NN_<cell>_<k>`` and the
+tie cell ``spare_NN_tie``. The nets are ``spare_NN_lo``, ``spare_NN_hi`` and
+``spare_NN_<cell>_<k>_<PIN>``.
+
+Checks and the first run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-check`` (``scripts/spare_check.py``) measures, for every kind of spare, the largest
+Manhattan distance from a register or logic cell of release 1.2 to the nearest spare of that kind,
+against the bound above. It also checks that every spare input is tied to its cluster's
+``conb_1``, that every output has its met1 stub and no load, that no ``conb_1`` abuts a cell other
+than a filler, that no spare is in a scan chain or on a clock tree and that every spare and spare
+net carries dont_touch. It counts clusters, cells and area. ``make spare-check-fault`` plants four faults (one interior cluster removed, one spare
+input floating, one output stub missing and one ``conb_1`` abutting a cell), and the check must
+fail on each. The scan flush now fails on a flop that is on no chain unless its name is excluded,
+and release 1.3 excludes its spare flops (``spare_*``).
+
+Run spares-01, the stage's first run, placed every cluster under the rules above and gave the
+figures below. The results of the spare check and of sign-off will come from the release run.
+
+=====================================  ==========================
+item                                   run spares-01
+=====================================  ==========================
+lattice offset from the core's corner  (180, 160) um
+clusters on the lattice                40
+clusters added                         29
+clusters in all                        69
+cells, spares and tie cells            1,380 (69 clusters of 20)
+fillers removed                        2,119
+new fillers                            1,236
+output stubs                           1,311
+=====================================  ==========================
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change that uses a spare goes as follows.
+
+#. It clears dont_touch on the spare and on its nets.
+#. It cuts the tie wire of each input that it uses, on met1 or above, so that the pin is free.
+#. It connects the inputs and the output stub to the logic on met1 to met4, with via, via2 and
+   via3 only. The li1 and mcon layers are held.
+#. It mends an antenna fault on a new long wire with one of the cluster's ``diode_2``, whose tie is
+   moved to the offending net, or with a jumper to a higher layer.
+#. It lists the spares that it used.
+
+For example, a change that must invert one input of an existing ``nand2_1`` takes a ``clkinv_1``
+from the nearest cluster. Its A pin is cut from the HI tie and joined on met2 to the net that fed
+the ``nand2_1``, and the ``nand2_1``'s input is cut from that net on met1 and joined to the
+``clkinv_1``'s stub. The release that makes the change will have a ``[frozen]`` table that keeps
+``base_layers`` and lets only met1 to met4 and via to via3 change.
+
 Checks beyond sign-off
 ----------------------
 

@@ -11,15 +11,16 @@ $(SPARES_STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call spares_stamp,place,flow/spares_place.py))
-$(eval $(call spares_stamp,route,flow/spares_route.py flow/settings.tcl flow/late_settings.tcl flow/checks.tcl))
-$(eval $(call spares_stamp,splice,flow/spares_splice.py))
+$(eval $(call spares_stamp,place,flow/spares_place.py flow/spares_cells.py $(OPENROAD_LATE)))
+$(eval $(call spares_stamp,route,flow/functional_eco_route.tcl flow/eco_route.tcl flow/eco_antenna.tcl \
+  flow/eco_macro_pins.tcl $(OPENROAD_LATE)))
+$(eval $(call spares_stamp,stubs,flow/spares_stubs.py flow/spares_cells.py))
 $(eval $(call spares_stamp,final,flow/final.tcl $(OPENROAD_LATE)))
 
 .PHONY: spares-place spares-route spares-final spares-gds spares-signoff
 
 spares-place: $(SPARES_OUT)/1_spares.odb
-spares-route: $(SPARES_OUT)/9_eco.odb
+spares-route: $(SPARES_OUT)/route/9_eco.odb
 spares-final: $(SPARES_OUT)/final.odb
 spares-gds: $(SPARES_OUT)/final.gds
 
@@ -29,18 +30,25 @@ $(SPARES_OUT)/kit/stamp: $(KIT_VIEWS)
 	cp $(KIT_VIEWS) $(SPARES_OUT)/kit/
 	touch $@
 
-# The spares on free filler sites of release 1.2's final database, with their tie nets and stubs
+# The spares on filler sites of release 1.2's final database, with their tie and output nets, and the
+# global route of the new nets
 $(SPARES_OUT)/1_spares.odb: $(SPARES_STAMPS)/place.sha $(ECO_OUT)/final.odb $(SPARES_OUT)/kit/stamp
 	@mkdir -p $(SPARES_OUT)/reports
-	$(call run_stage,FLOW_OUT=$(SPARES_OUT) SPARES_START=$(ECO_OUT)/final.odb \
-	  openroad -python -exit flow/spares_place.py,spares_1_place)
+	cp $(ECO_OUT)/final.odb $(SPARES_OUT)/0_base.odb
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_place.py,spares_1_place)
 
-# The tie nets, routed in a scratch copy with every start net held as obstructions
-$(SPARES_OUT)/spares_routes.json: $(SPARES_STAMPS)/route.sha $(SPARES_OUT)/1_spares.odb
-	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_route.py,spares_2_route)
+# The detailed route of the tie nets and the antenna rounds, by the ECO's route stage, in a folder of
+# its own
+$(SPARES_OUT)/route/9_eco.odb: $(SPARES_STAMPS)/route.sha $(SPARES_OUT)/1_spares.odb
+	rm -rf $(SPARES_OUT)/route
+	mkdir -p $(SPARES_OUT)/route/reports
+	ln -sfn ../kit $(SPARES_OUT)/route/kit
+	cp $(SPARES_OUT)/1_spares.odb $(SPARES_OUT)/route/1_spares.odb
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT)/route ECO_EDIT_CHECKPOINT=1_spares tclsh flow/functional_eco_route.tcl,spares_2_route)
 
-$(SPARES_OUT)/9_eco.odb: $(SPARES_STAMPS)/splice.sha $(SPARES_OUT)/spares_routes.json
-	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_splice.py,spares_3_splice)
+# The output stubs, and the list of start nets that the route moved
+$(SPARES_OUT)/9_eco.odb: $(SPARES_STAMPS)/stubs.sha $(SPARES_OUT)/route/9_eco.odb
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_stubs.py,spares_3_stubs)
 
 # The final database and timing on extracted wires, as for the ECO. A setup or hold miss stops here.
 $(SPARES_OUT)/final.odb: $(SPARES_STAMPS)/final.sha $(SPARES_OUT)/9_eco.odb

@@ -109,12 +109,7 @@ class CellViews:
             if shapes["output"] and not points:
                 raise SystemExit(f"SPARES: {master.getName()}/{pin} has no access point for a met1 stub")
             access[pin] = points
-        # The keep-out: the cell's met1 grown by the spacing, and each signal pin's li1 grown by an mcon's
-        # met1 pad and the spacing, so that every access point that a router may pick stays clear.
         keep = [grown(r, SPACING) for r in own["met1"]] + [grown(r, SPACING) for o in pins.values() for r in o["met1"]]
-        pad_x = via_boxes["met1"][2] + SPACING
-        pad_y = via_boxes["met1"][3] + SPACING
-        keep += [(r[0] - pad_x, r[1] - pad_y, r[2] + pad_x, r[3] + pad_y) for o in pins.values() for r in o["li1"]]
         return np.array(keep, dtype=np.int64).reshape(-1, 4), access
 
 

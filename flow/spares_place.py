@@ -1,13 +1,13 @@
 # Release 1.3, step 1: spare cells placed into release 1.2's final database.
-# Run as: FLOW_OUT=build/spares SPARES_START=build/eco/final.odb openroad -python -exit flow/spares_place.py
+# Run as: FLOW_OUT=build/spares openroad -python -exit flow/spares_place.py, on a copy of release 1.2's
+# final database as 0_base.odb
 #
 # No placer runs. Every start cell is locked for the length of the step and keeps its place; the
 # spares go onto sites that filler cells hold, and only those fillers are removed. A site is taken
-# only where no start-net met1 comes within the met1 spacing of the spare's own met1 or over the access
-# of its signal pins (their li1 grown by an mcon's pad and the spacing), and no start-net li1 or mcon
-# lies in the cell. The sites that a removed
+# only where no start-net met1 comes within the met1 spacing of the spare's own met1, every signal
+# pin keeps an access point clear of start-net met1, and no start-net li1 or mcon lies in the cell. The sites that a removed
 # filler held and no spare takes get new fillers. Every spare input is put on its cluster's tie net,
-# and every output on a net of its own, whose met1 stub flow/spares_splice.py draws once the tie nets
+# and every output on a net of its own, whose met1 stub flow/spares_stubs.py draws once the tie nets
 # are routed. Writes 1_spares.odb and spares.json (clusters, cells, removed fillers) for the later
 # steps and the record.
 import collections
@@ -17,12 +17,12 @@ import sys
 
 import numpy as np
 import odb
+from openroad import Design, Tech
 
-from spares_cells import ROW_ORIENTS, SPACING, CellViews
+from spares_cells import ROW_ORIENTS, SPACING, CellViews, touches
 
 sys.stdout.reconfigure(line_buffering=True)
 out = os.environ["FLOW_OUT"]
-start = os.environ["SPARES_START"]
 PREFIX = "spare_"
 HD = "sky130_fd_sc_hd__"
 
@@ -63,9 +63,27 @@ HELD_LAYERS = {"li1", "mcon", "met1", "via"}
 BAND = 240 + 140
 BAND_PREFERENCE = 10.0
 
-db = odb.dbDatabase.create()
-odb.read_db(db, start)
-block = db.getChip().getBlock()
+
+def fail(message):
+    raise SystemExit(f"SPARES: {message}")
+
+
+# The database opens as every late stage opens it, and the incremental global route starts before any
+# edit, so that it gives guides to the new nets alone.
+tech_session = Tech()
+design = Design(tech_session)
+
+
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} ::spares_message") != "0":
+        fail(f"{command} failed: {design.evalTclString('set ::spares_message')}")
+
+
+tcl("set ::clock_tree_built 1; set checkpoint 0_base; source flow/open_corners.tcl")
+tcl("set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max")
+tcl("global_route -start_incremental")
+block = design.getBlock()
+db = block.getDataBase()
 tech = db.getTech()
 dbu = tech.getDbUnitsPerMicron()
 core = block.getCoreArea()
@@ -73,10 +91,6 @@ core = block.getCoreArea()
 
 def um(value):
     return value / dbu
-
-
-def fail(message):
-    raise SystemExit(f"SPARES: {message}")
 
 
 # ---- Rows and sites
@@ -189,16 +203,19 @@ def band_clear(master, y, x):
 
 
 def site_clear(master, y, x, orient):
-    """True where no start-net met1 touches the spare's keep-out and no start-net li1 or mcon lies in it."""
+    """True where no start-net shape lies on the spare's met1 or on every access point of one of its pins."""
     near = near_metal(y, x, master.getWidth())
     if not len(near):
         return True
     if len(near[(near[:, 4] == 1) & (near[:, 0] < x + master.getWidth()) & (near[:, 2] > x)]):
         return False
     metal = near[near[:, 4] == 0]
-    keep, _ = cell_view(master, orient)
+    keep, access = cell_view(master, orient)
     for x0, y0, x1, y1 in keep:
         if np.any((metal[:, 0] < x + x1) & (metal[:, 2] > x + x0) & (metal[:, 1] < y1) & (metal[:, 3] > y0)):
+            return False
+    for pin, points in access.items():
+        if points and not any(not touches(metal, point[4], x) for point in points):
             return False
     return True
 
@@ -298,7 +315,7 @@ def place_cell(px, py, master, pad, scale):
 
     A position whose whole row band is free of start-net shapes counts BAND_PREFERENCE nearer than
     it is, since the tie wires and stubs then have the cell's met1 to themselves. Elsewhere the
-    spare's keep-out must be clear, in either orientation.
+    spare's own met1 and one access point of each pin must be clear, in either orientation.
     """
     width_sites = master.getWidth() // site_width
     need = width_sites + 2 * pad
@@ -520,7 +537,7 @@ for cell in kinds:
     count = sum(1 for c in clusters for e in c["cells"] if e["cell"] == cell)
     print(f"SPARES: {cell}: {count} spares, farthest register or logic cell {farthest(cell).max():.1f} um")
 print(f"SPARES: {sum(e['band_clear'] for c in clusters for e in c['cells'])} spares on a row band clear of start-net "
-      f"shapes, the others with their met1 and pin access clear of them")
+      f"shapes, the others with their own met1 and one access point of each pin clear of them")
 print(f"SPARES: {len(clusters)} clusters ({sum(c['kind'] == 'lattice' for c in clusters)} on the lattice, "
       f"{sum(c['kind'] == 'added' for c in clusters)} added), "
       f"{sum(len(c['cells']) for c in clusters)} spare cells, {spare_area / dbu / dbu:.1f} um2")
@@ -528,5 +545,6 @@ with open(f"{out}/spares.json", "w") as handle:
     json.dump({"offset_um": [float(offset_x), float(offset_y)], "pitch_um": PITCH, "cover_um": COVER,
                "removed_fill": sorted(removed_fill), "new_fill": fill_count,
                "clusters": clusters}, handle, indent=1, default=str)
-odb.write_db(db, f"{out}/1_spares.odb")
+tcl("global_route -end_incremental")
+tcl(f"write_db {out}/1_spares.odb")
 print("SPARES: wrote 1_spares.odb")

@@ -1,11 +1,11 @@
-# Release 1.3, step 3: the tie nets' routed wires spliced into the database with the spares.
-# Run as: FLOW_OUT=build/spares openroad -python -exit flow/spares_splice.py
+# Release 1.3, step 3: the spares' output stubs, and the list of start nets that the route moved.
+# Run as: FLOW_OUT=build/spares openroad -python -exit flow/spares_stubs.py
 #
-# Reads 1_spares.odb and the wires that flow/spares_route.py routed in its scratch copy, writes each
-# tie net's wire again, opcode by opcode, then draws each spare output's met1 stub where it clears every
-# other net's met1 and mcon, and writes 9_eco.odb for flow/final.tcl. No start net's wire is touched.
-# A net that already has a wire, an instance, pin or via that is not found, an opcode that this step
-# does not write, or an output with no room for its stub stops it.
+# Reads the routed database (route/9_eco.odb), draws each spare output's met1 stub where it clears
+# every other net's met1 and mcon, and writes 9_eco.odb for flow/final.tcl. The stubs come after the
+# route, because a stub drawn first can take the met1 that a neighbouring input's access needs. Every
+# start net whose wire differs from release 1.2's is written to spares_rerouted.txt with the spare
+# nearest to it. An output with no room for its stub stops the step.
 import collections
 import json
 import os
@@ -21,71 +21,13 @@ out = os.environ["FLOW_OUT"]
 
 
 def fail(message):
-    raise SystemExit(f"SPARES SPLICE: {message}")
+    raise SystemExit(f"SPARES STUBS: {message}")
 
 
 db = odb.dbDatabase.create()
-odb.read_db(db, f"{out}/1_spares.odb")
+odb.read_db(db, f"{out}/route/9_eco.odb")
 block = db.getChip().getBlock()
 tech = db.getTech()
-data = json.load(open(f"{out}/spares_routes.json"))
-
-# Vias that the router generated in the scratch copy are made again under the same names.
-for name, boxes in sorted(data["block_vias"].items()):
-    if block.findVia(name) is not None:
-        continue
-    via = odb.dbVia_create(block, name)
-    for layer, x0, y0, x1, y1 in boxes:
-        odb.dbBox_create(via, tech.findLayer(layer), x0, y0, x1, y1)
-
-spliced = 0
-for name, ops in sorted(data["routes"].items()):
-    net = block.findNet(name)
-    if net is None:
-        fail(f"no net {name}")
-    if net.getWire() is not None:
-        fail(f"{name} has a wire already")
-    net.setDoNotTouch(False)
-    wire = odb.dbWire_create(net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    ids = {}
-    for op in ops:
-        kind = op[0]
-        if kind == "path":
-            encoder.newPath(tech.findLayer(op[1]), op[2])
-        elif kind == "junction":
-            if op[1] not in ids:
-                fail(f"{name}: junction {op[1]} before its point")
-            encoder.newPath(ids[op[1]], op[3])
-        elif kind == "point":
-            ids[op[1]] = encoder.addPoint(op[2], op[3])
-        elif kind == "point_ext":
-            ids[op[1]] = encoder.addPoint(op[2], op[3], op[4])
-        elif kind == "tech_via":
-            via = tech.findVia(op[2])
-            if via is None:
-                fail(f"{name}: no technology via {op[2]}")
-            ids[op[1]] = encoder.addTechVia(via)
-        elif kind == "via":
-            via = block.findVia(op[2])
-            if via is None:
-                fail(f"{name}: no via {op[2]}")
-            ids[op[1]] = encoder.addVia(via)
-        elif kind == "rect":
-            encoder.addRect(op[1], op[2], op[3], op[4])
-        elif kind == "iterm":
-            inst = block.findInst(op[1])
-            iterm = inst.findITerm(op[2]) if inst is not None else None
-            if iterm is None or iterm.getNet() is None or iterm.getNet().getName() != name:
-                fail(f"{name}: the pin {op[1]}/{op[2]} is not on this net")
-            encoder.addITerm(iterm)
-        else:
-            fail(f"{name}: opcode {kind} is not written by this step")
-    encoder.end()
-    net.setDoNotTouch(True)
-    spliced += 1
-print(f"SPARES SPLICE: {spliced} tie nets' wires spliced")
 
 # Every net's met1 and mcon near the spares, tie nets included, by row
 plan = json.load(open(f"{out}/spares.json"))
@@ -177,6 +119,59 @@ for cluster in plan["clusters"]:
             encoder.end()
             net.setDoNotTouch(True)
             stubs[f"{entry['name']}/{term.getName()}"] = [x + px, y + py, x + px, y + end]
-print(f"SPARES SPLICE: {len(stubs)} output stubs drawn")
+print(f"SPARES STUBS: {len(stubs)} output stubs drawn")
 json.dump(stubs, open(f"{out}/spares_stubs.json", "w"), indent=0)
+
+
+# Start nets whose wire the route changed, each with the spare nearest to its changed shapes
+def wire_shapes(net):
+    found = []
+    if net.getWire() is None:
+        return found
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+                x, y = shape.getViaXY()
+                found.append((via.getName(), x, y, x, y))
+            else:
+                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return sorted(found)
+
+
+base = odb.dbDatabase.create()
+odb.read_db(base, f"{out}/0_base.odb")
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_") and not inst.getName().startswith("spare_fill_")]
+spare_boxes = np.array([[i.getBBox().xMin(), i.getBBox().yMin(), i.getBBox().xMax(), i.getBBox().yMax()] for i in spares],
+                       dtype=np.int64)
+rerouted = []
+for old in base.getChip().getBlock().getNets():
+    if old.getSigType() in ("POWER", "GROUND"):
+        continue
+    new = block.findNet(old.getName())
+    if new is None:
+        fail(f"the start net {old.getName()} is gone")
+    before = wire_shapes(old)
+    after = wire_shapes(new)
+    if before == after:
+        continue
+    changed = set(before) ^ set(after)
+    x0 = min(shape[1] for shape in changed)
+    y0 = min(shape[2] for shape in changed)
+    x1 = max(shape[3] for shape in changed)
+    y1 = max(shape[4] for shape in changed)
+    dx = np.maximum(0, np.maximum(spare_boxes[:, 0] - x1, x0 - spare_boxes[:, 2]))
+    dy = np.maximum(0, np.maximum(spare_boxes[:, 1] - y1, y0 - spare_boxes[:, 3]))
+    nearest = int(np.argmin(dx + dy))
+    rerouted.append((old.getName(), spares[nearest].getName(), float(dx[nearest] + dy[nearest]) / 1000))
+with open(f"{out}/spares_rerouted.txt", "w") as handle:
+    handle.write("# start net, the spare nearest to its changed wire, distance in um\n")
+    for name, spare, distance in sorted(rerouted):
+        handle.write(f"{name} {spare} {distance:.2f}\n")
+print(f"SPARES STUBS: {len(rerouted)} start nets rerouted (spares_rerouted.txt)")
 odb.write_db(db, f"{out}/9_eco.odb")
