@@ -14,7 +14,7 @@ endef
 $(eval $(call spares_stamp,place,flow/spares_place.py flow/spares_cells.py $(OPENROAD_LATE)))
 $(eval $(call spares_stamp,route,flow/functional_eco_route.tcl flow/eco_route.tcl flow/eco_antenna.tcl \
   flow/eco_macro_pins.tcl $(OPENROAD_LATE)))
-$(eval $(call spares_stamp,stubs,flow/spares_stubs.py flow/spares_cells.py))
+$(eval $(call spares_stamp,rerouted,flow/spares_rerouted.py))
 $(eval $(call spares_stamp,final,flow/final.tcl $(OPENROAD_LATE)))
 
 .PHONY: spares-place spares-route spares-final spares-gds spares-signoff
@@ -46,9 +46,10 @@ $(SPARES_OUT)/route/9_eco.odb: $(SPARES_STAMPS)/route.sha $(SPARES_OUT)/1_spares
 	cp $(SPARES_OUT)/1_spares.odb $(SPARES_OUT)/route/1_spares.odb
 	$(call run_stage,FLOW_OUT=$(SPARES_OUT)/route ECO_EDIT_CHECKPOINT=1_spares tclsh flow/functional_eco_route.tcl,spares_2_route)
 
-# The output stubs, and the list of start nets that the route moved
-$(SPARES_OUT)/9_eco.odb: $(SPARES_STAMPS)/stubs.sha $(SPARES_OUT)/route/9_eco.odb
-	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_stubs.py,spares_3_stubs)
+# The list of start nets that the route moved
+$(SPARES_OUT)/9_eco.odb: $(SPARES_STAMPS)/rerouted.sha $(SPARES_OUT)/route/9_eco.odb
+	cp $(SPARES_OUT)/route/9_eco.odb $(SPARES_OUT)/9_routed.odb
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_rerouted.py,spares_3_rerouted)
 
 # The final database and timing on extracted wires, as for the ECO. A setup or hold miss stops here.
 $(SPARES_OUT)/final.odb: $(SPARES_STAMPS)/final.sha $(SPARES_OUT)/9_eco.odb

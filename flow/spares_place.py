@@ -7,9 +7,8 @@
 # only where no start-net met1 comes within the met1 spacing of the spare's own met1, every signal
 # pin keeps an access point clear of start-net met1, and no start-net li1 or mcon lies in the cell. The sites that a removed
 # filler held and no spare takes get new fillers. Every spare input is put on its cluster's tie net,
-# and every output on a net of its own, whose met1 stub flow/spares_stubs.py draws once the tie nets
-# are routed. Writes 1_spares.odb and spares.json (clusters, cells, removed fillers) for the later
-# steps and the record.
+# and every output on a net of its own with a short met1 stub. Writes 1_spares.odb, with guides for
+# the new nets, and spares.json (clusters, cells, removed fillers) for the later steps and the record.
 import collections
 import json
 import os
@@ -19,7 +18,7 @@ import numpy as np
 import odb
 from openroad import Design, Tech
 
-from spares_cells import ROW_ORIENTS, SPACING, CellViews, touches
+from spares_cells import ROW_ORIENTS, SPACING, CellViews, gap, touches
 
 sys.stdout.reconfigure(line_buffering=True)
 out = os.environ["FLOW_OUT"]
@@ -511,6 +510,44 @@ for y in sorted(new_fill_sites):
             fill_count += 1
             s += width
 print(f"SPARES: {fill_count} new fillers")
+
+# ---- Output stubs: an mcon (L1M1_PR) on each output's li1 and one met1 track pitch of wire from it, at
+# the first access point, in the order of cost, whose met1 clears every start net's met1 and the stubs
+# already drawn in the cell. The placement kept such a point free on every output. The stubs are drawn
+# before the route, so that the tie wires go round them.
+li1 = tech.findLayer("li1")
+stub_count = 0
+for cluster in clusters:
+    for entry in cluster["cells"]:
+        if not entry["outputs"]:
+            continue
+        inst = block.findInst(entry["name"])
+        x, y = inst.getLocation()
+        _, access = cell_view(inst.getMaster(), entry["orient"])
+        metal = near_metal(y, x, inst.getMaster().getWidth())
+        metal = metal[metal[:, 4] == 0]
+        taken = []
+        entry["stubs"] = {}
+        for term_name in entry["outputs"]:
+            point = next((p for p in access[term_name] if not touches(metal, p[4], x) and
+                          not any(gap(m, t) < SPACING for m in p[4] for t in taken)), None)
+            if point is None:
+                fail(f"no room for a met1 stub on {entry['name']}/{term_name}")
+            _, px, py, end, shapes, _ = point
+            taken += shapes
+            iterm = inst.findITerm(term_name)
+            wire = odb.dbWire_create(iterm.getNet())
+            encoder = odb.dbWireEncoder()
+            encoder.begin(wire)
+            encoder.newPath(li1, "ROUTED")
+            encoder.addPoint(x + px, y + py)
+            encoder.addITerm(iterm)
+            encoder.addTechVia(cell_view.via)
+            encoder.addPoint(x + px, y + end)
+            encoder.end()
+            entry["stubs"][term_name] = [x + px, y + py, x + px, y + end]
+            stub_count += 1
+print(f"SPARES: {stub_count} output stubs")
 
 # Supply pins of the spares and the new fillers, by the database's own global-connection rules.
 # Then the spares and their nets are marked dont_touch, so that no later repair uses or removes them.
