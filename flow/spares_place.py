@@ -7,8 +7,9 @@
 # only where no start-net met1 comes within the met1 spacing of the spare's own met1, every signal
 # pin keeps an access point clear of start-net met1, and no start-net li1 or mcon lies in the cell. The sites that a removed
 # filler held and no spare takes get new fillers. Every spare input is put on its cluster's tie net,
-# and every output on a net of its own with a short met1 stub. Writes 1_spares.odb, with guides for
-# the new nets, and spares.json (clusters, cells, removed fillers) for the later steps and the record.
+# and every output on a net of its own, whose met1 stub is reserved here and drawn after the route.
+# Writes 1_spares.odb, with guides for the new nets, and spares.json (clusters, cells, stubs, removed
+# fillers) for the later steps and the record.
 import collections
 import json
 import os
@@ -513,10 +514,12 @@ print(f"SPARES: {fill_count} new fillers")
 
 # ---- Output stubs: an mcon (L1M1_PR) on each output's li1 and one met1 track pitch of wire from it, at
 # the first access point, in the order of cost, whose met1 clears every start net's met1 and the stubs
-# already drawn in the cell. The placement kept such a point free on every output. The stubs are drawn
-# before the route, so that the tie wires go round them.
-li1 = tech.findLayer("li1")
+# already chosen in the cell. The placement kept such a point free on every output. The detailed router
+# drops the wire of a net with one pin, so here each stub's met1 and cut are routing obstructions, which
+# the tie wires must go round, and flow/spares_rerouted.py draws the stubs in their place after the
+# route.
 stub_count = 0
+stub_layers = {name: tech.findLayer(name) for name in ("met1", "mcon")}
 for cluster in clusters:
     for entry in cluster["cells"]:
         if not entry["outputs"]:
@@ -533,21 +536,14 @@ for cluster in clusters:
                           not any(gap(m, t) < SPACING for m in p[4] for t in taken)), None)
             if point is None:
                 fail(f"no room for a met1 stub on {entry['name']}/{term_name}")
-            _, px, py, end, shapes, _ = point
+            _, px, py, end, shapes, cut = point
             taken += shapes
-            iterm = inst.findITerm(term_name)
-            wire = odb.dbWire_create(iterm.getNet())
-            encoder = odb.dbWireEncoder()
-            encoder.begin(wire)
-            encoder.newPath(li1, "ROUTED")
-            encoder.addPoint(x + px, y + py)
-            encoder.addITerm(iterm)
-            encoder.addTechVia(cell_view.via)
-            encoder.addPoint(x + px, y + end)
-            encoder.end()
+            for box in shapes:
+                odb.dbObstruction_create(block, stub_layers["met1"], x + box[0], y + box[1], x + box[2], y + box[3])
+            odb.dbObstruction_create(block, stub_layers["mcon"], x + cut[0], y + cut[1], x + cut[2], y + cut[3])
             entry["stubs"][term_name] = [x + px, y + py, x + px, y + end]
             stub_count += 1
-print(f"SPARES: {stub_count} output stubs")
+print(f"SPARES: {stub_count} output stubs reserved as obstructions")
 
 # Supply pins of the spares and the new fillers, by the database's own global-connection rules.
 # Then the spares and their nets are marked dont_touch, so that no later repair uses or removes them.

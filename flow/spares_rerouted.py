@@ -1,6 +1,8 @@
-# Start nets of release 1.2 whose wire release 1.3's route changed, each with the spare nearest to its
-# changed shapes; writes 9_eco.odb for flow/final.tcl. Run as: FLOW_OUT=build/spares openroad -python
-# -exit flow/spares_rerouted.py
+# Release 1.3's output stubs drawn again after the route, and the start nets of release 1.2 whose wire
+# the route changed, each with the spare nearest to its changed shapes; writes 9_eco.odb for
+# flow/final.tcl. Run as: FLOW_OUT=build/spares openroad -python -exit flow/spares_rerouted.py
+import collections
+import json
 import os
 import sys
 
@@ -57,6 +59,84 @@ for old in base.getChip().getBlock().getNets():
     dy = np.maximum(0, np.maximum(boxes[:, 1] - y1, y0 - boxes[:, 3]))
     nearest = int(np.argmin(dx + dy))
     rerouted.append((old.getName(), spares[nearest].getName(), (dx[nearest] + dy[nearest]) / 1000))
+
+# The stubs that the placement step reserved as obstructions, and that the tie wires were routed
+# round, are drawn in their place. Each must keep the met1 spacing from every other net's met1 and
+# the mcon spacing from every other mcon.
+reserved = 0
+for obstruction in list(block.getObstructions()):
+    box = obstruction.getBBox()
+    if box.getTechLayer().getName() in ("met1", "mcon"):
+        odb.dbObstruction_destroy(obstruction)
+        reserved += 1
+print(f"SPARES REROUTED: {reserved} stub obstructions removed")
+tech = routed.getTech()
+via = tech.findVia("L1M1_PR")
+li1 = tech.findLayer("li1")
+boxes_of_via = {box.getTechLayer().getName(): (box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in via.getBoxes()}
+half_wire = tech.findLayer("met1").getWidth() // 2
+met1_spacing = tech.findLayer("met1").getSpacing()
+mcon_spacing = tech.findLayer("mcon").getSpacing()
+plan = json.load(open(f"{out}/spares.json"))
+GRID = 5000
+metal = collections.defaultdict(list)
+cuts = collections.defaultdict(list)
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    for layer, x0, y0, x1, y1 in shapes_of(net):
+        shape_layer = tech.findLayer(layer)
+        parts = []
+        if shape_layer is None:
+            tech_via = tech.findVia(layer) or block.findVia(layer)
+            for box in tech_via.getBoxes():
+                parts.append((box.getTechLayer().getName(), box.xMin() + x0, box.yMin() + y0, box.xMax() + x0, box.yMax() + y0))
+        else:
+            parts.append((layer, x0, y0, x1, y1))
+        for part_layer, a, b, c, d in parts:
+            if part_layer in ("met1", "mcon"):
+                for gx in range(a // GRID, c // GRID + 1):
+                    for gy in range(b // GRID, d // GRID + 1):
+                        (metal if part_layer == "met1" else cuts)[(gx, gy)].append((a, b, c, d))
+
+
+def clash(box, table, spacing):
+    for gx in range((box[0] - spacing) // GRID, (box[2] + spacing) // GRID + 1):
+        for gy in range((box[1] - spacing) // GRID, (box[3] + spacing) // GRID + 1):
+            for other in table.get((gx, gy), ()):
+                if max(box[0] - other[2], other[0] - box[2], box[1] - other[3], other[1] - box[3]) < spacing:
+                    return True
+    return False
+
+
+redrawn = 0
+for cluster in plan["clusters"]:
+    for entry in cluster["cells"]:
+        inst = block.findInst(entry["name"])
+        for pin, (x, y, ex, ey) in sorted(entry.get("stubs", {}).items()):
+            iterm = inst.findITerm(pin)
+            net = iterm.getNet()
+            if net is None or net.getWire() is not None:
+                raise SystemExit(f"SPARES REROUTED: {entry['name']}/{pin} has no stub net, or its net kept a wire")
+            pad = (x + boxes_of_via["met1"][0], y + boxes_of_via["met1"][1], x + boxes_of_via["met1"][2], y + boxes_of_via["met1"][3])
+            cut = (x + boxes_of_via["mcon"][0], y + boxes_of_via["mcon"][1], x + boxes_of_via["mcon"][2], y + boxes_of_via["mcon"][3])
+            wire = (x - half_wire, min(y, ey) - half_wire, x + half_wire, max(y, ey) + half_wire)
+            if clash(pad, metal, met1_spacing) or clash(wire, metal, met1_spacing) or clash(cut, cuts, mcon_spacing):
+                raise SystemExit(f"SPARES REROUTED: the route left no room for the stub of {entry['name']}/{pin}")
+            net.setDoNotTouch(False)
+            encoder = odb.dbWireEncoder()
+            encoder.begin(odb.dbWire_create(net))
+            encoder.newPath(li1, "ROUTED")
+            encoder.addPoint(x, y)
+            encoder.addITerm(iterm)
+            encoder.addTechVia(via)
+            encoder.addPoint(ex, ey)
+            encoder.end()
+            net.setDoNotTouch(True)
+            redrawn += 1
+print(f"SPARES REROUTED: {redrawn} output stubs drawn after the route")
+if base.getChip().getBlock().getObstructions():
+    raise SystemExit("SPARES REROUTED: release 1.2's database has obstructions of its own, which this step does not tell apart")
 
 with open(f"{out}/spares_rerouted.txt", "w") as handle:
     handle.write("# start net, the spare nearest to its changed wire, distance in um\n")
