@@ -344,7 +344,7 @@ Spare cells
 
 Rows P1 to P6 review the spare-cell plan of release 1.3, and each fix is now part of
 :doc:`specification` (section "Spare cells (release 1.3)"). Their status gives run spares-01, the
-stage's first run. The results of the spare check and of sign-off will come from the release run.
+stage's first runs, whose route is not yet clean. No sign-off run of release 1.3 has been made.
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +367,17 @@ stage's first run. The results of the spare check and of sign-off will come from
        spares' tie nets are routed. Any start net that still moves is listed.
      - The ``[frozen]`` figure ``nets_rerouted`` and the record's list of those nets. Sign-off of
        ``karisimbi_eq_spares`` (frozen placement and netlist, routing, antennas, timing).
-     - rule in the placement step. Run spares-01 placed every cluster under it. Sign-off pending
+     - open. Sites are chosen on the routed shapes, but holding the start nets in a scratch copy
+       failed in the router, and the ECO's route stage moved 110 start nets, all listed (run
+       spares-01). Sign-off not run
    * - P2
      - The cluster's tie cell could break DRC. A ``conb_1`` that abuts an ``o21ai_0`` or an
        ``and3_1`` breaks rule npc.2.
      - high
      - One filler site of padding on each side of every ``conb_1``.
      - The spare check's abutment test, which must fail on its planted fault. Sign-off's DRC.
-     - padding in the placement step of run spares-01. Spare check and sign-off pending
+     - padding in run spares-01. The spare check found no ``conb_1`` beside a cell other than a
+       filler, and failed on its planted fault. DRC not run
    * - P3
      - A square grid wasted half its clusters and could lose one unseen. On a square grid of
        pitch p the farthest point is p away from a grid point, and with one interior cluster
@@ -386,7 +389,8 @@ stage's first run. The results of the spare check and of sign-off will come from
        legalization. A removed cluster leaves a 360 um hole, and the distance is measured to each
        kind of spare.
      - The spare check's planted fault (one interior cluster removed) and its distance figure.
-     - lattice and added clusters in run spares-01. Spare check pending
+     - run spares-01: 40 lattice clusters and 50 added, largest distance to a kind 197.7 um. The
+       planted fault (cluster 02 removed) failed the check at 353.6 um
    * - P4
      - Spare outputs could not be reached on met1 to met4. Every logic pin is on li1, an open
        output has no mcon, and mcon may not change in a metal-only change.
@@ -395,7 +399,8 @@ stage's first run. The results of the spare check and of sign-off will come from
        the outputs through met1 stubs.
      - The spare check, which fails on a missing stub. The metal-only release's ``[frozen]``
        ``base_layers``.
-     - run spares-01 drew a stub on every spare output. Spare check pending
+     - open. The spare check fails on a missing stub (planted fault). Stubs survive the route only
+       as reservations, which still leave 6 spacing violations (run spares-01)
    * - P5
      - Antenna repair in a metal-only change needs a diode that is not there. A spare ``nand2_1``
        input (gate area 0.2475 um2) reached by 200 um of met2 has a side-area ratio of about 566
@@ -403,7 +408,7 @@ stage's first run. The results of the spare check and of sign-off will come from
      - medium
      - Two ``diode_2`` in every cluster, tied like every other input, and jumpers.
      - The metal-only release's antenna check.
-     - two diodes in every cluster of run spares-01. No metal-only change has been made
+     - two tied diodes in every cluster of run spares-01. No metal-only change has been made
    * - P6
      - ``dont_touch`` blocks the later reconnection. A spare marked dont_touch cannot be
        reconnected (ODB-0370, ODB-0369).

@@ -387,11 +387,12 @@ Release 1.3, spare cells
 ------------------------
 
 Release 1.3 is release 1.2's final database with spare cells added, and nothing changes at the
-ports, in the outline or in the supply and clock pins. The spares stand in 69 clusters spread over
+ports, in the outline or in the supply and clock pins. The spares stand in 90 clusters spread over
 the standard-cell area, between and around the SRAMs, in the north strip under the register file
 and by the west and east pins. Every spare is tied off and marked dont_touch, so the spares draw
 only leakage. A later change made in metal alone may use them. :doc:`specification`, section
 "Spare cells (release 1.3)", gives the mix, the placement and the way a change uses a spare.
+Release 1.3 is not yet built clean or signed off, so these notes describe it as planned.
 
 Release 2.0, the 90 MHz grade
 -----------------------------

@@ -777,8 +777,7 @@ points tile the plane, so in an unbounded plane every point is within 180 um of 
 A square grid of pitch p leaves the centre of each square p away from its four corners and needs
 twice as many points for the same radius. A missing point of a square grid also leaves its place
 only p away from its neighbours, and the distance check cannot see it, while a missing point of the
-checkerboard leaves a hole of 360 um. The last 20 um of the 200 um bound is left for the cluster's
-extent and for legalization.
+checkerboard leaves a hole of 360 um.
 
 The core is 2,714.92 x 1,939.36 um, and the eight SRAMs take about 1.7 mm2 of it. A lattice point
 serves 2 x 180 x 180 um2, and the 3.5 mm2 of logic area needs about 54 points in the ideal case.
@@ -797,8 +796,8 @@ remaining lattice point. The placement step therefore chooses the clusters' targ
    crowded area, some cells are beyond 198 um of a kind, and targets are added where they cover the
    most of those cells, in rounds, until no cell is.
 
-The 15 um between 185 and 200 um is left for the cluster's own extent, and the last 2 um for the
-check's margin.
+The 13 um between 185 and 198 um is left for the cluster's own extent, and the last 2 um of the
+200 um bound is a margin for the check.
 
 Placement of a cluster
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -826,30 +825,34 @@ Ties, stubs and routing
 
 The inputs of the flops, the buffer and the diodes are tied to the ``conb_1``'s LO. The ``dfrbp_1``
 then sit in reset, and every flop's clock is low. The inputs of the gates are tied to HI. Each
-output has a net of its own with a met1 stub and no load. The stub is an ``L1M1_PR`` mcon on the
-pin's li1 and one met1 track pitch (0.34 um) of wire up or down. Every logic pin is on li1, and a
-metal-only change may not add an mcon. Every spare pin must therefore already be reached on met1,
-the inputs through their tie wires and the outputs through their stubs. The spares are not scan
-flops and are on no chain or clock tree. Every spare and every spare net carries dont_touch, to
-avoid any later repair using or removing them.
+output has a net of its own with a met1 stub and no load. Every logic pin is on li1, and a
+metal-only change may not add an mcon, so every spare pin must already be reached on met1: the
+inputs through their tie wires and the outputs through their stubs. A stub is an mcon with the
+square met1 pad of ``L1M1_PR_C`` (0.29 by 0.29 um, 0.084 um2, just above the met1 minimum area of
+0.083 um2) on the output's li1, at an access point whose pad keeps the met1 spacing from every
+start net's met1. Where it can, the placement step takes a point whose pad also stays clear of the
+access of the input pins round it. The spares are not scan flops and are on no chain or clock tree.
+Every spare and every spare net carries dont_touch, to avoid any later repair using or removing
+them.
 
 The placement step starts the incremental global route before its first edit, so that only the
 new nets get guides. The tie nets are then routed by the ECO's route stage
 (``flow/functional_eco_route.tcl``, with its antenna rounds), which routes the nets that have no
-wire. The router also moves a start net where the access point that it picks for a spare's pin, or
-a tie wire, needs that net's track, so the start nets are not held exactly. Every start net whose
-wire differs from release 1.2's is listed in ``build/spares/spares_rerouted.txt`` with the spare
-nearest to its changed shapes, and the run record gives the count and the list. We first held the
-start nets as special wiring in a scratch copy of the database and routed only the tie nets there.
-That route left about 95 shorts and spacing violations after 36 iterations, at spare pins whose
-access the router took under a start net's met1, and the router then stopped with a segmentation
-fault while writing its access points back (run spares-01's record), so the scratch copy was given
-up.
+wire. The detailed router drops the wire of a net with one pin, so each stub's pad and cut are
+routing obstructions during the route, which the tie wires must go round, and
+``flow/spares_rerouted.py`` removes them afterwards and draws the stubs in their place, each
+checked again against every other net's met1 and mcon. The router also moves a start net where the
+access point that it picks for a spare's pin, or a tie wire, needs that net's track, so the start
+nets are not held exactly. Every start net whose wire differs from release 1.2's is listed in
+``build/spares/spares_rerouted.txt`` with the spare nearest to its changed shapes, and the run
+record gives the count and the list.
 
-``flow/spares_stubs.py`` then draws each output's stub at the first of its access points whose met1
-clears every other net's met1 by the spacing and whose cut clears every other mcon. The stubs come
-after the route, because a stub drawn first can take the met1 that a neighbouring input's access
-needs, and a router does not route a net with one pin.
+We first held the start nets as special wiring in a scratch copy of the database and routed only
+the tie nets there. That route left about 95 shorts and spacing violations after 36 iterations, at
+spare pins whose access the router took under a start net's met1, and the router then stopped with
+a segmentation fault while writing its access points back, so the scratch copy was given up. Stubs
+of one met1 track pitch of wire, reserved the same way, left 4 to 20 spacing violations against the
+tie wires (run spares-01's record).
 
 Names follow the cluster. Clusters are ``spare_NN``, their cells ``spare_NN_<cell>_<k>`` and the
 tie cell ``spare_NN_tie``. The nets are ``spare_NN_lo``, ``spare_NN_hi`` and
@@ -868,21 +871,23 @@ input floating, one output stub missing and one ``conb_1`` abutting a cell), and
 fail on each. The scan flush now fails on a flop that is on no chain unless its name is excluded,
 and release 1.3 excludes its spare flops (``spare_*``).
 
-Run spares-01, the stage's first run, placed every cluster under the rules above and gave the
-figures below. The results of the spare check and of sign-off will come from the release run.
+Run spares-01 placed every cluster under the rules above, and its placement is the same in every
+try. Its route is not yet clean, so release 1.3 has no final database and no sign-off result yet
+(run spares-01's record).
 
-=====================================  ==========================
-item                                   run spares-01
-=====================================  ==========================
-lattice offset from the core's corner  (180, 160) um
-clusters on the lattice                40
-clusters added                         29
-clusters in all                        69
-cells, spares and tie cells            1,380 (69 clusters of 20)
-fillers removed                        2,119
-new fillers                            1,236
-output stubs                           1,311
-=====================================  ==========================
+======================================  ===============================
+item                                    run spares-01
+======================================  ===============================
+lattice offset from the core's corner   (180, 160) um
+clusters on the lattice                 40
+clusters added                          50
+clusters in all                         90
+spare cells and tie cells               1,800 (90 of 20), 16,440.8 um2
+fillers removed                         2,704
+new fillers                             1,623
+spares on a clear row band              890
+largest distance to a kind              197.7 um (``conb_1``)
+======================================  ===============================
 
 Using a spare
 ~~~~~~~~~~~~~

@@ -512,14 +512,53 @@ for y in sorted(new_fill_sites):
             s += width
 print(f"SPARES: {fill_count} new fillers")
 
-# ---- Output stubs: an mcon (L1M1_PR) on each output's li1 and one met1 track pitch of wire from it, at
-# the first access point, in the order of cost, whose met1 clears every start net's met1 and the stubs
-# already chosen in the cell. The placement kept such a point free on every output. The detailed router
-# drops the wire of a net with one pin, so here each stub's met1 and cut are routing obstructions, which
-# the tie wires must go round, and flow/spares_rerouted.py draws the stubs in their place after the
-# route.
+# ---- Output stubs: an mcon with the square met1 pad (L1M1_PR_C, whose 0.29 um square meets the met1
+# minimum area by itself) on each output's li1, or where that fits nowhere between the rails, the
+# plain pad (L1M1_PR) with one met1 track pitch of wire; at the first access point, in the order of
+# cost, whose
+# pad clears every start net's met1 and the stubs already chosen in the cell, preferring one clear of
+# the access of the input pins round it. The placement kept such a point free on every output. The
+# detailed router drops the wire of a net with one pin, so here each stub's pad and cut are routing
+# obstructions, which the tie wires must go round, and flow/spares_rerouted.py draws the stubs in
+# their place after the route.
 stub_count = 0
 stub_layers = {name: tech.findLayer(name) for name in ("met1", "mcon")}
+stub_via = tech.findVia("L1M1_PR_C")
+stub_pad = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in stub_via.getBoxes()
+            if box.getTechLayer().getName() == "met1"][0]
+spare_by_row = collections.defaultdict(list)
+for cluster in clusters:
+    for entry in cluster["cells"]:
+        spare_by_row[entry["row_y"]].append(entry["name"])
+
+
+def input_access(inst):
+    """Input pins' li1 of the spare and of the spares abutting it in its row, grown by an mcon's met1
+    pad and the met1 spacing, in absolute coordinates."""
+    box = inst.getBBox()
+    grown_x = cell_view.via_boxes["met1"][2] + SPACING
+    grown_y = cell_view.via_boxes["met1"][3] + SPACING
+    found = []
+    for name in spare_by_row[inst.getLocation()[1]]:
+        other = block.findInst(name)
+        other_box = other.getBBox()
+        if other_box.xMax() < box.xMin() - 1000 or other_box.xMin() > box.xMax() + 1000:
+            continue
+        for iterm in other.getITerms():
+            term = iterm.getMTerm()
+            if term.getIoType() != "INPUT" or term.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in term.getMPins():
+                for shape in mpin.getGeometry():
+                    if shape.getTechLayer().getName() != "li1":
+                        continue
+                    corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
+                    for corner in corners:
+                        other.getTransform().apply(corner)
+                    xs = sorted(corner.x() for corner in corners)
+                    ys = sorted(corner.y() for corner in corners)
+                    found.append((xs[0] - grown_x, ys[0] - grown_y, xs[1] + grown_x, ys[1] + grown_y))
+    return found
 for cluster in clusters:
     for entry in cluster["cells"]:
         if not entry["outputs"]:
@@ -531,17 +570,32 @@ for cluster in clusters:
         metal = metal[metal[:, 4] == 0]
         taken = []
         entry["stubs"] = {}
+        # The input pins of the cell and of the spares beside it, grown by an mcon's pad and the
+        # spacing: a stub there would take the met1 that a tie wire needs to reach the pin.
+        pads = {}
         for term_name in entry["outputs"]:
-            point = next((p for p in access[term_name] if not touches(metal, p[4], x) and
-                          not any(gap(m, t) < SPACING for m in p[4] for t in taken)), None)
+            for point in access[term_name]:
+                px, py = point[1], point[2]
+                square = (px + stub_pad[0], py + stub_pad[1], px + stub_pad[2], py + stub_pad[3])
+                if square[1] >= BAND and square[3] <= row_height - BAND:
+                    pads.setdefault(term_name, {}).setdefault((px, py), (point[0], px, py, [square], point[5]))
+        for term_name in entry["outputs"]:
+            # Where no square pad fits between the rails, the plain pad with one track pitch of wire
+            options = sorted(pads.get(term_name, {}).values()) + \
+                [(p[0] + 10000, p[1], p[2], p[4], p[5], p[3]) for p in access[term_name]]
+            usable = [p for p in options if not touches(metal, p[3], x) and
+                      not any(gap(m, t) < SPACING for m in p[3] for t in taken)]
+            clear = [p for p in usable if not any(gap((m[0] + x, m[1] + y, m[2] + x, m[3] + y), r) < 0
+                                                 for m in p[3] for r in input_access(inst))]
+            point = (clear or usable or [None])[0]
             if point is None:
                 fail(f"no room for a met1 stub on {entry['name']}/{term_name}")
-            _, px, py, end, shapes, cut = point
+            px, py, shapes, cut = point[1:5]
             taken += shapes
             for box in shapes:
                 odb.dbObstruction_create(block, stub_layers["met1"], x + box[0], y + box[1], x + box[2], y + box[3])
             odb.dbObstruction_create(block, stub_layers["mcon"], x + cut[0], y + cut[1], x + cut[2], y + cut[3])
-            entry["stubs"][term_name] = [x + px, y + py, x + px, y + end]
+            entry["stubs"][term_name] = [x + px, y + py] + ([x + px, y + point[5]] if len(point) > 5 else [])
             stub_count += 1
 print(f"SPARES: {stub_count} output stubs reserved as obstructions")
 

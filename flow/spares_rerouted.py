@@ -71,9 +71,14 @@ for obstruction in list(block.getObstructions()):
         reserved += 1
 print(f"SPARES REROUTED: {reserved} stub obstructions removed")
 tech = routed.getTech()
-via = tech.findVia("L1M1_PR")
+square_via = tech.findVia("L1M1_PR_C")
+wire_via = tech.findVia("L1M1_PR")
 li1 = tech.findLayer("li1")
-boxes_of_via = {box.getTechLayer().getName(): (box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in via.getBoxes()}
+
+
+def boxes_of(via):
+    return {box.getTechLayer().getName(): (box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in via.getBoxes()}
+
 half_wire = tech.findLayer("met1").getWidth() // 2
 met1_spacing = tech.findLayer("met1").getSpacing()
 mcon_spacing = tech.findLayer("mcon").getSpacing()
@@ -113,15 +118,19 @@ redrawn = 0
 for cluster in plan["clusters"]:
     for entry in cluster["cells"]:
         inst = block.findInst(entry["name"])
-        for pin, (x, y, ex, ey) in sorted(entry.get("stubs", {}).items()):
+        for pin, stub in sorted(entry.get("stubs", {}).items()):
+            x, y = stub[:2]
+            via = square_via if len(stub) == 2 else wire_via
+            boxes_of_via = boxes_of(via)
             iterm = inst.findITerm(pin)
             net = iterm.getNet()
             if net is None or net.getWire() is not None:
                 raise SystemExit(f"SPARES REROUTED: {entry['name']}/{pin} has no stub net, or its net kept a wire")
             pad = (x + boxes_of_via["met1"][0], y + boxes_of_via["met1"][1], x + boxes_of_via["met1"][2], y + boxes_of_via["met1"][3])
             cut = (x + boxes_of_via["mcon"][0], y + boxes_of_via["mcon"][1], x + boxes_of_via["mcon"][2], y + boxes_of_via["mcon"][3])
-            wire = (x - half_wire, min(y, ey) - half_wire, x + half_wire, max(y, ey) + half_wire)
-            if clash(pad, metal, met1_spacing) or clash(wire, metal, met1_spacing) or clash(cut, cuts, mcon_spacing):
+            wire = (x - half_wire, min(y, stub[-1]) - half_wire, x + half_wire, max(y, stub[-1]) + half_wire)
+            if clash(pad, metal, met1_spacing) or clash(cut, cuts, mcon_spacing) or \
+                    (len(stub) == 4 and clash(wire, metal, met1_spacing)):
                 raise SystemExit(f"SPARES REROUTED: the route left no room for the stub of {entry['name']}/{pin}")
             net.setDoNotTouch(False)
             encoder = odb.dbWireEncoder()
@@ -130,7 +139,8 @@ for cluster in plan["clusters"]:
             encoder.addPoint(x, y)
             encoder.addITerm(iterm)
             encoder.addTechVia(via)
-            encoder.addPoint(ex, ey)
+            if len(stub) == 4:
+                encoder.addPoint(stub[2], stub[3])
             encoder.end()
             net.setDoNotTouch(True)
             redrawn += 1

@@ -272,6 +272,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations, DRC and LVS pass, no antenna net, electrical pass
      - 74,192 synthesized, 46.28%
+   * - :doc:`spares-01 <spares-01/record>`
+     - c69e317 to the commit of its record (the stage's tries)
+     - release 1.3 stage on release 1.2's database: 90 clusters, 1,800 spare cells placed; the last route leaves 6 violations, so no final database; not signed off
+     - +0.208 on the 03:05 try, flow timing (ss)
+     - 0
+     - +0.036 on the 03:05 try (ff)
+     - 0
+     - 6 router violations left; DRC not run
+     - 1,800 spare cells added (16,440.8 um2), 0 moved or resized
 
 .. toctree::
    :hidden:
@@ -305,3 +314,5 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-13/record
    grade-14/plan
    grade-14/record
+   spares-01/record
+   spares-02/plan

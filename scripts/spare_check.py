@@ -221,6 +221,7 @@ def check():
     lines.append("")
 
     # 3. Output stubs
+    min_area = int(round(db.getTech().findLayer("met1").getArea() * dbu * dbu))
     unstubbed = []
     output_count = 0
     for name in sorted(cluster_of):
@@ -247,7 +248,11 @@ def check():
             on_pin = any(layer == "li1" and any(overlaps(box, rect) for rect in pin_li1)
                          for _, via_boxes in vias if any(layer == "mcon" for layer, _ in via_boxes)
                          for layer, box in via_boxes)
-            if not any(layer == "met1" for layer, _ in segments):
+            # The stub is met1 of at least the layer's minimum area: a segment, or the square pad of
+            # the mcon via on its own.
+            met1 = [box for layer, box in segments if layer == "met1"] + \
+                [box for _, via_boxes in vias for layer, box in via_boxes if layer == "met1"]
+            if not any((box[2] - box[0]) * (box[3] - box[1]) >= min_area for box in met1):
                 unstubbed.append(f"no stub on {pin}: net {net.getName()} has no met1 wire")
             elif not on_pin:
                 unstubbed.append(f"no stub on {pin}: no mcon via of net {net.getName()} lands on the pin's li1")
