@@ -176,5 +176,6 @@ What failed or went unchecked
 - 90 clusters and 1,800 cells, against the plan's 54 and 900 to 1,200 (placement section).
 - ``make signoff`` with release 1.3 in it has not run; its plan is :doc:`spares-02's plan
   <../spares-02/plan>`.
-- The CI design check of the new configuration (``make spares-design``) passed by hand in this
-  build (lock 2 of 2, design 14 of 14); no CI run was made on an idle machine.
+- CI with the new configuration's lock and design check (``make spares-design``) ran once on a
+  clean clone of 04e49a0 with an empty HOME, on a machine with nothing else running: "ci: 18
+  passed, 0 failed in 866 s".
