@@ -55,7 +55,9 @@ The power manager stops the datapath with a four-phase handshake on ``pm_stop_re
    first after a change just behind an edge.
 2. The engine finishes the slot in progress and starts no other, whatever the number of samples in
    the ring. It then raises ``engine_idle``. A partial block stays in the ring, and the input FIFO
-   fills and lowers ``fe_tready`` (at an even sample count, see below).
+   fills and lowers ``fe_tready`` (at an even sample count, see below). ``engine_idle`` is
+   registered from ``stop_pending``, so with the engine idle it rises on edge 3, ``gate_open``
+   falls on edge 4 and ``pm_stop_ack`` rises on edge 5.
 3. On the first edge at which ``stop_pending`` and ``engine_idle`` are both high, ``gate_open``
    falls. The datapath still gets that edge, and the next one is the first one suppressed.
 4. ``pm_stop_ack`` rises on that first suppressed edge. From then on ``clk_dp`` is low and no
@@ -116,15 +118,17 @@ affected port opens again. "Edge n" counts edges of the named clock after the re
 ============  ===============================================================  =========================================
 reset         effect while asserted                                            after release
 ============  ===============================================================  =========================================
-core_rst_n    Every datapath flop and clock control clear at once.             ``rst_dp_n`` releases on edge 2.
-              ``stop_pending`` and ``pm_stop_ack`` fall. If the datapath gate  The gate may close again (for a pending
-              was closed, it opens on the first edge after assertion, because  stop) from edge 6. The engine
-              ``stop_pending`` is cleared, and the synchronized datapath       restarts at slot 0. ``fe_tready`` and
-              reset holds it open from edge 3. The sample ring and the symbol  ``sym_valid`` reopen on edge 3 of
-              queue are emptied. Both FIFOs keep their contents. The input     their own clocks. Samples held in the
-              FIFO stops delivering samples and the output FIFO stops taking   input FIFO go into the new ring first,
-              symbols. ``fe_tready`` and ``sym_valid`` fall on edge 3 of       and symbols held in the output FIFO
-              their own clocks after assertion (rule 2 of the FIFO resets).    leave first.
+core_rst_n    Every datapath flop and clock control clear at once.             ``rst_dp_n`` releases on edge 2. The gate
+              ``stop_pending`` and ``pm_stop_ack`` fall. If the datapath gate  closes again on edge 6 for a pending
+              was closed, it opens on the first edge after assertion, because  stop. The engine restarts at slot 0.
+              ``stop_pending`` is cleared, and the synchronized datapath       ``fe_tready`` and ``sym_valid`` reopen on
+              reset holds it open from edge 3. The sample ring and the symbol  edge 3 of their own clocks, ``fe_tready``
+              queue are emptied. Both FIFOs keep their contents. The input     if the FIFO has room and ``sym_valid`` if
+              FIFO stops delivering samples and the output FIFO stops taking   a symbol waits. Samples held in the input
+              symbols. ``fe_tready`` and ``sym_valid`` fall on edge 3 of       FIFO go into the new ring first, from the
+              their own clocks after assertion (rule 2 of the FIFO resets).    next pair boundary of the FIFO's count,
+                                                                               and symbols held in the output FIFO leave
+                                                                               first.
 cfg_rst_n     The AXI4-Lite ready and valid outputs fall at once. Every        ``awready``, ``wready`` and ``arready``
               field returns to its default on the third ``cfg_clk`` edge       rise on edge 5. A request waiting from
               after assertion. The core takes the defaults at its next slot    the release is accepted on edge 6.

@@ -5,7 +5,7 @@ The plan was reviewed before any design work by engineers who had no part in it 
 from the requirements and the plan. They worked concrete cases through it, recomputed its budgets
 and reported the faults that they could show. The slot length, the bank map, the block pairings,
 the update latency, the half-cycle read, the insertion delay and the port budgets held up. The
-faults are R1 to R9 below, and each fix is now part of the :doc:`specification`. Rows C1 to C4
+faults are R1 to R9 below, and each fix is now part of the :doc:`specification`. Rows C1 to C5
 are further failing cases against the reset and restart rules, each with the rule that now
 prevents it.
 
@@ -186,7 +186,8 @@ to ``make signoff``, so route-09 gives no result for them.
      - None in the block, which cannot see samples that it never accepted. The interface
        requires every gap across a stop or a front-end reset to be an even number of samples.
        The block helps, because ``fe_tready`` falls for lack of room only between pairs. A core
-       reset recovers from an odd gap.
+       reset alone keeps the input FIFO's pair count and so keeps the gap, and only a common clear
+       of the input FIFO (core and front-end resets together) recovers from it.
      - ``test=stop_fe``, with the front end dropping 38 samples during the stop, checked
        against the model. ``test_odd_phase_adaptation_diverges`` shows the effect of the wrong
        phase.
@@ -205,6 +206,24 @@ to ``make signoff``, so route-09 gives no result for them.
      - fixed in the RTL, runs pass in route-09. Sign-off's crossing check passes there on the final
        netlist. It counts ``cfg_clk`` with its master ``core_clk``, so it does not judge these
        synchronizers, and the bench runs stand for them
+   * - C5
+     - The front end sends the first sample of a pair and pauses, the ring writer stores it, and
+       ``core_rst_n`` is asserted alone. The ring is emptied while the input FIFO keeps its
+       count, so the next sample, the second of that pair, would start block 0. Every later
+       symbol is then half a symbol off, and the block never locks again. In service the ring
+       holds an odd number of samples for about half of every symbol period.
+     - high
+     - The input FIFO keeps the parity of the samples taken since its last common clear, in a
+       flop that only the clear resets. After a core reset the ring writer takes and drops one
+       sample while that parity and its own word count differ, so block 0 starts on a pair
+       boundary. An odd gap that the front end caused is kept through a core reset alone, and
+       the interface now requires a stream to be given up only after a whole pair.
+     - ``test=resets``, with a core reset alone after the ring has taken the first sample of a
+       pair and after an odd and an even count in service, checked against the model and
+       STATUS.
+     - fixed in the RTL (``eco/rtl_pair_realign.patch``). In run pair-01 ``test=resets`` and
+       ``test=stop_fec`` fail on the RTL without the mend and pass with it, at the clocks of both
+       grades
 
 
 One request was not adopted. Two reviewers asked to lower the cell ceiling of 76,000. The limit

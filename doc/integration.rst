@@ -98,7 +98,7 @@ Power-up
        (2.3 blocks of samples), as :doc:`specification` derives under Throughput.
 
 If ``pm_stop_req`` is high through the reset, the block comes out of it stopped. ``pm_stop_ack``
-then rises about 7 ``core_clk`` cycles after ``core_rst_n`` rises, and the coefficient load
+then rises on the seventh ``core_clk`` edge after ``core_rst_n`` rises, and the coefficient load
 finishes after the restart.
 
 Every other run begins with a power-up with the four clocks running, the resets held together for at
@@ -227,9 +227,11 @@ counts it, from the reasons in :doc:`clocking_resets` (Minimum lengths).
      - ``pm_stop_ack`` is low at once. ``fe_tready`` and ``sym_valid`` close on the third edge of
        their own clocks, ``fe_tready`` only after an even count. The AXI4-Lite port is not
        affected.
-     - ``fe_tready`` and ``sym_valid`` reopen on the third edge of their own clocks. Symbols left
-       in the output FIFO leave first, then the stream restarts at block 0 with its first symbol
-       about 2,020 ``core_clk`` cycles after the first new sample. STATUS reads 0. With
+     - ``fe_tready`` and ``sym_valid`` reopen on the third edge of their own clocks,
+       ``fe_tready`` if the FIFO has room and ``sym_valid`` if a symbol waits. Symbols left in
+       the output FIFO leave first, then the stream restarts at block 0 with its first symbol
+       about 2,020 ``core_clk`` cycles after the first new sample. Block 0 starts on the next
+       pair boundary of the input FIFO's count. ``locked`` and ``dd_mode`` read 0. With
        ``pm_stop_req`` high the block stops again.
    * - ``cfg_rst_n``
      - 53.3 ns, 2 ``cfg_clk`` cycles
@@ -258,13 +260,15 @@ at the edge where ``fec_rst_n`` asserts, as :doc:`interface` requires.
    * - reset
      - runs that check it alone
    * - ``core_rst_n``
-     - ``test=resets`` holds it for 2 us while symbols leave and checks that the symbols left in the
-       FIFO continue the old stream, that the new stream starts at symbol 0 with its first symbol
-       after the 256th and before the 384th new sample, and that STATUS reads 0.
-       ``test=reset_min`` asserts it at 53.34 ns, alone and with other resets, at steps of a
+     - ``test=resets`` holds it for 2 us while symbols leave, with the first sample of a pair in
+       the ring and the second offered from the first ``fe_clk`` edge of the reset. It checks that
+       the symbols left in the FIFO continue the old stream, that the second sample is dropped and
+       the new stream starts at symbol 0 with its first symbol after the 256th and before the 384th
+       new sample, and that ``locked`` and ``dd_mode`` read 0. ``test=reset_min`` asserts it at 53.34 ns, alone and with other resets, at steps of a
        quarter ``fe_clk`` cycle after the first sample of a new stream, and checks the restarted
-       stream and its first symbol. ``test=stop_fec`` asserts it during a stop and checks that the
-       FIFO contents survive. Every run checks that ``pm_stop_ack`` is low in a core reset and
+       stream and its first symbol. ``test=stop_fec`` asserts it during a stop, with the first
+       sample of a pair in the ring, and checks that the FIFO contents survive and that the second
+       sample is dropped. Every run checks that ``pm_stop_ack`` is low in a core reset and
        that ``fe_tready`` and ``sym_valid`` are low from the fifth edge of their clocks into it,
        later than the third edge on which the design closes them. The edge on which they reopen
        is not checked.
@@ -299,13 +303,16 @@ What the chip must never do
 
    * - the chip must not
      - what follows
-   * - Leave an odd gap in the accepted sample stream across a stop or a front-end reset, by
-       dropping an odd number of samples while ``fe_tready`` is low, asserting ``fe_rst_n``
-       between the two samples of a pair or resuming in the middle of a symbol. The three rules
-       are in :doc:`interface` (Sample gaps).
+   * - Leave an odd gap in the accepted sample stream, by dropping an odd number of samples
+       while ``fe_tready`` is low, asserting ``fe_rst_n`` between the two samples of a pair,
+       resuming in the middle of a symbol or giving up a stream after the first sample of a
+       pair. The four rules are in :doc:`interface` (Sample gaps).
      - Every later symbol lies half a symbol away from the centres that the coefficients were
-       trained for, and the block loses lock. The block cannot see the gap. A core reset
-       recovers, because it reloads the coefficients and starts the adaptation again.
+       trained for, and the block loses lock. The block cannot see the gap. A core reset alone
+       does not recover, because block 0 then starts on the input FIFO's pair count, which
+       keeps the gap. Only a common clear of the input FIFO recovers: ``core_rst_n`` and
+       ``fe_rst_n`` asserted together, with the front end resuming on the first sample of a
+       symbol.
    * - Give a short pulse on any clock pin, including when the clock starts or stops.
      - Flops of that domain, the FIFO pointers among them, may take any value. Only a reset of the
        whole block recovers.

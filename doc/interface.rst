@@ -253,9 +253,12 @@ Samples
 -------
 
 A sample is taken at a rising edge of ``fe_clk`` where ``fe_tvalid`` and ``fe_tready`` are both
-high. Samples are taken in order, two for each symbol, and each one is used exactly once. The
-first sample to reach the ring after a core reset starts block 0, and every block is the next 128
-samples.
+high. Samples are taken in order, two for each symbol, and outside a core reset each one is used
+exactly once. Block 0 starts on the first sample of a pair, and every block is the next 128
+samples. Pairs are counted from the last common clear of the input FIFO (see Reset), and a core
+reset alone keeps the count. If the old ring held the first sample of a pair when the core reset
+came, the block takes the second sample from the FIFO and drops it, so that pair is lost with the
+ring.
 
 Outside a reset, ``fe_tready`` is high whenever the input FIFO has room. The ring writer empties
 the FIFO faster than the channel fills it, so in service ``fe_tready`` stays high. It falls when
@@ -285,23 +288,30 @@ Sample gaps
 ~~~~~~~~~~~
 
 The decimation phase is fixed at the even outputs, and the kept coefficients place the symbol
-centres on them. Any gap in the accepted sample stream across a stop or a front-end reset must
-therefore be an even number of samples, that is a whole number of symbols. The front end must
-follow three rules:
+centres on them. Any gap in the accepted sample stream must therefore be an even number of
+samples, that is a whole number of symbols. This holds across a stop, a front-end reset and a
+core reset alike, because the pairs are counted from the last common clear. The front end must
+follow four rules:
 
 * While ``fe_tready`` is low it drops samples only in whole symbols. A front end that finds
   ``fe_tready`` low for 19 sample periods drops 18 or 20 samples, never 19.
 * It asserts ``fe_rst_n`` only between symbols, after an even number of accepted samples and with
   ``fe_tvalid`` low at that edge.
 * After a reset of its side it resumes with the first sample of a symbol.
+* It gives up a stream only after the second sample of a pair, also when it starts a new stream
+  after a core reset.
 
 The block helps with the first rule, because ``fe_tready`` falls for lack of room only between
 pairs. A front-end reset between the two samples of a pair is not detected. The block keeps its
 pair count across it, so the next sample completes the open pair.
 
 An odd gap puts every later symbol half a symbol away from the centres that the coefficients were
-trained for. The block cannot see the gap and does not correct it. A core reset has no such rule,
-because it reloads the coefficients and starts the adaptation again.
+trained for. The block cannot see the gap and does not correct it. ``core_rst_n`` may be asserted at
+any time, also between the two samples of a pair, because block 0 then starts on the next pair
+boundary of the FIFO's count (see Samples). For the same reason a core reset alone does not recover
+from an odd gap that the front end caused, since the count keeps the gap. Only a common clear of the
+input FIFO recovers, with ``core_rst_n`` and ``fe_rst_n`` asserted together and the front end
+resuming with the first sample of a symbol.
 
 Soft symbols
 ------------
@@ -315,6 +325,8 @@ Once ``sym_valid`` is high it stays high, with ``sym_data`` unchanged, until the
 Only a reset lowers it without a transfer. ``fec_rst_n`` lowers it at once, and ``core_rst_n``
 lowers it on a ``fec_clk`` edge after synchronization. In both cases the symbol stays on
 ``sym_data`` and is offered again when the port opens, unless the FEC took it at an earlier edge.
+With ``sym_ready`` high, the output FIFO offers the symbols that it holds one every three
+``fec_clk`` cycles.
 
 The FEC may hold ``sym_ready`` low for any length of time. The symbol queue holds two blocks, and
 a slot starts only when a whole block fits, so the back end never waits inside a slot. A slow FEC
@@ -423,8 +435,8 @@ first cycle that it is open, like in any other.
        clears ``locked``. The samples in the ring and the symbols in the queue are dropped, and
        both FIFOs keep their contents. The root gates open, and may close again after release
        for a pending stop. After release the coefficients are loaded with the centre tap and the
-       block restarts at block 0, taking the samples already in the input FIFO first. The
-       symbols in the output FIFO leave first.
+       block restarts at block 0, taking the samples already in the input FIFO first, from the
+       next pair boundary of the FIFO's count. The symbols in the output FIFO leave first.
      - ``pm_stop_ack`` low. ``fe_tready`` and ``sym_valid`` close on their own clock edges a
        few cycles after assertion, ``fe_tready`` by the pair rule, and reopen a few cycles after
        release.
@@ -443,7 +455,7 @@ first cycle that it is open, like in any other.
      - ``sym_valid`` low at once, and high again with the same symbol when the port opens.
 
 Both FIFO pointers are cleared only when the resets of both sides of that FIFO are asserted
-together, so a reset of one side never loses or repeats a sample or symbol that has already been
+together (a common clear), so a reset of one side never loses or repeats a sample or symbol that has already been
 accepted. The overlap is detected on the free-running core clock, and one registered level clears
 both pointer sets, so a brief overlap clears both or neither. Each port then stays closed until
 its own clock has seen the end of the clear. To reset the whole block, all four resets are

@@ -94,7 +94,11 @@ Block schedule
 A slot starts when a complete segment waits in the ring, the symbol queue has room for a whole
 block of 64 symbols, the bin unit has finished its coefficient initialisation, no stop is pending
 and the previous slot is done. The engine copies the live configuration at that moment, and every
-unit uses the copy for the whole slot. :doc:`engine` gives the schedule cycle by cycle.
+unit uses the copy for the whole slot. With the engine idle, a slot starts at most two ``fe_clk``
+cycles and seven ``core_clk`` cycles after the handshake of its block's last sample. The input
+FIFO publishes the sample on the second ``fe_clk`` edge after the handshake, and the engine copies
+the configuration on the seventh ``core_clk`` edge after that. :doc:`engine` gives the schedule
+cycle by cycle.
 
 =====  ==============================================================================  ======
 phase  work in slot k                                                                  cycles

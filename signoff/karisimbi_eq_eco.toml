@@ -1,5 +1,5 @@
-# Sign-off configuration of release 1.2, the lock_lost ECO on release 1.1's final database; the limits
-# are the same locked file as the base's.
+# Sign-off configuration of release 1.2, the lock_lost and pair-alignment ECO on release 1.1's final
+# database; the limits are the same locked file as the base's.
 include = "signoff/karisimbi_eq.limits.toml"
 design = "eco/design.json"
 patience = 4
@@ -14,8 +14,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regfile.locked_previous*", "u_regfile.lock_lost*"]
-reason = "the two new scan flops of the lock_lost bit hang on existing cfg_clk leaves"
+except = ["u_regfile.locked_previous*", "u_regfile.lock_lost*", "u_input_stage.pair_open*"]
+reason = "the two new scan flops of the lock_lost bit hang on existing cfg_clk leaves, and the input FIFO's pair flop on an existing core_clk leaf"
 
 [[goal]]
 figure = "cells_added"
