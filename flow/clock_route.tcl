@@ -119,10 +119,48 @@ proc tree_sinks {inst} {
   return $pins
 }
 
-proc rebalance_root {root_name prefix pins target} {
+# One cell more or less at a tree root: the delay cell that feeds the root is taken out, or a new one
+# is put in front of the root. Returns 0 where the root is not fed by a delay cell of its own.
+proc root_delay_step {root prefix action} {
   global root_delay_cell
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
+  set root_input [$root findITerm A]
+  global_route -start_incremental
+  if {$action eq "remove"} {
+    set feed [[$root_input getNet] getFirstOutput]
+    if {$feed eq "NULL" || ![string match ${prefix}_delay_buffer* [[$feed getInst] getName]] || \
+        [llength [[$root_input getNet] getITerms]] != 2} {
+      global_route -end_incremental
+      return 0
+    }
+    # The resizer removes the cell, so that its parasitics stay consistent (EST-0104 after an odb
+    # edit). Given no name, remove_buffers would take out every buffer, so the name is checked first.
+    set cell_name [[$feed getInst] getName]
+    if {![llength [get_cells -quiet $cell_name]]} {
+      error "no delay cell $cell_name"
+    }
+    remove_buffers [get_cells $cell_name]
+    if {[$block findInst $cell_name] ne "NULL"} {
+      error "remove_buffers left $cell_name in place"
+    }
+  } else {
+    # The legalizer is set up first: insert_buffer with a location legalizes the new cell, and with
+    # no detailed placement yet in this session it stopped on a floating-point exception.
+    detailed_placement
+    lassign [$root getLocation] x y
+    insert_buffer -net [[$root_input getNet] getName] -buffer_cell $root_delay_cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_delay_buffer_route -net_name ${prefix}_delay_route
+    detailed_placement
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  return 1
+}
+
+proc rebalance_root {root_name prefix pins target} {
+  set block [ord::get_db_block]
   set root [$block findInst $root_name]
   if {$root eq "NULL"} {
     error "no clock tree root $root_name"
@@ -134,37 +172,22 @@ proc rebalance_root {root_name prefix pins target} {
   set first $centre
   for {set round 0} {$round < 6} {incr round} {
     if {abs($centre - $target) <= $step / 2} break
-    set root_input [$root findITerm A]
-    global_route -start_incremental
-    if {$centre > $target} {
-      set feed [[$root_input getNet] getFirstOutput]
-      if {$feed eq "NULL" || ![string match ${prefix}_delay_buffer* [[$feed getInst] getName]] || \
-          [llength [[$root_input getNet] getITerms]] != 2} {
-        global_route -end_incremental
-        break
-      }
-      # The resizer removes the cell, so that its parasitics stay consistent (EST-0104 after an odb
-      # edit). Given no name, remove_buffers would take out every buffer, so the name is checked first.
-      set cell_name [[$feed getInst] getName]
-      if {![llength [get_cells -quiet $cell_name]]} {
-        error "no delay cell $cell_name"
-      }
-      remove_buffers [get_cells $cell_name]
-      if {[$block findInst $cell_name] ne "NULL"} {
-        error "remove_buffers left $cell_name in place"
-      }
-      incr removed
-    } else {
-      lassign [$root getLocation] x y
-      insert_buffer -net [[$root_input getNet] getName] -buffer_cell $root_delay_cell \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${prefix}_delay_buffer_route -net_name ${prefix}_delay_route
-      detailed_placement
-      incr added
-    }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    set action [expr {$centre > $target ? "remove" : "add"}]
+    if {![root_delay_step $root $prefix $action]} break
+    incr [expr {$action eq "remove" ? "removed" : "added"}]
     set now [arrival_centre $pins]
+
+    # The cells of a chain land on different rows, so one cell less can make the root later. A step that
+    # leaves the centre further from the target is undone, and the chain stays as it was.
+    if {abs($now - $target) > abs($centre - $target)} {
+      set undo [expr {$action eq "remove" ? "add" : "remove"}]
+      if {![root_delay_step $root $prefix $undo]} {
+        error "the step on $root_name that moved its centre from $centre to $now ns could not be undone"
+      }
+      incr [expr {$undo eq "remove" ? "removed" : "added"}]
+      set centre [arrival_centre $pins]
+      break
+    }
     if {abs($now - $centre) > 0.05} {
       set step [expr {abs($now - $centre)}]
     }
