@@ -12,8 +12,8 @@ $(SPARES_STAMPS)/$(1).sha: FORCE
 endef
 
 $(eval $(call spares_stamp,place,flow/spares_place.py flow/spares_cells.py $(OPENROAD_LATE)))
-$(eval $(call spares_stamp,route,flow/functional_eco_route.tcl flow/eco_route.tcl flow/eco_antenna.tcl \
-  flow/eco_macro_pins.tcl $(OPENROAD_LATE)))
+$(eval $(call spares_stamp,route,flow/spares_release.py flow/functional_eco_route.tcl flow/eco_route.tcl \
+  flow/eco_antenna.tcl flow/eco_macro_pins.tcl $(OPENROAD_LATE)))
 $(eval $(call spares_stamp,rerouted,flow/spares_rerouted.py))
 $(eval $(call spares_stamp,final,flow/final.tcl $(OPENROAD_LATE)))
 
@@ -37,14 +37,16 @@ $(SPARES_OUT)/1_spares.odb: $(SPARES_STAMPS)/place.sha $(ECO_OUT)/final.odb $(SP
 	cp $(ECO_OUT)/final.odb $(SPARES_OUT)/0_base.odb
 	$(call run_stage,FLOW_OUT=$(SPARES_OUT) openroad -python -exit flow/spares_place.py,spares_1_place)
 
-# The detailed route of the tie nets and the antenna rounds, by the ECO's route stage, in a folder of
-# its own
+# A trial route that releases the stub reservations which the tie wires cannot keep their spacing
+# from, then the detailed route of the tie nets and the antenna rounds by the ECO's route stage, in a
+# folder of its own
 $(SPARES_OUT)/route/9_eco.odb: $(SPARES_STAMPS)/route.sha $(SPARES_OUT)/1_spares.odb
 	rm -rf $(SPARES_OUT)/route
 	mkdir -p $(SPARES_OUT)/route/reports
 	ln -sfn ../kit $(SPARES_OUT)/route/kit
-	cp $(SPARES_OUT)/1_spares.odb $(SPARES_OUT)/route/1_spares.odb
-	$(call run_stage,FLOW_OUT=$(SPARES_OUT)/route ECO_EDIT_CHECKPOINT=1_spares tclsh flow/functional_eco_route.tcl,spares_2_route)
+	cp $(SPARES_OUT)/1_spares.odb $(SPARES_OUT)/spares.json $(SPARES_OUT)/route/
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT)/route openroad -python -exit flow/spares_release.py,spares_2_release,$(SPARES_OUT)/route/1_released.odb)
+	$(call run_stage,FLOW_OUT=$(SPARES_OUT)/route ECO_EDIT_CHECKPOINT=1_released tclsh flow/functional_eco_route.tcl,spares_2_route)
 
 # The list of start nets that the route moved
 $(SPARES_OUT)/9_eco.odb: $(SPARES_STAMPS)/rerouted.sha $(SPARES_OUT)/route/9_eco.odb

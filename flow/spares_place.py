@@ -596,6 +596,8 @@ for cluster in clusters:
                 odb.dbObstruction_create(block, stub_layers["met1"], x + box[0], y + box[1], x + box[2], y + box[3])
             odb.dbObstruction_create(block, stub_layers["mcon"], x + cut[0], y + cut[1], x + cut[2], y + cut[3])
             entry["stubs"][term_name] = [x + px, y + py] + ([x + px, y + point[5]] if len(point) > 5 else [])
+            entry.setdefault("stub_options", {})[term_name] = \
+                [[x + p[1], y + p[2]] + ([x + p[1], y + p[5]] if len(p) > 5 else []) for p in usable]
             stub_count += 1
 print(f"SPARES: {stub_count} output stubs reserved as obstructions")
 

@@ -61,8 +61,10 @@ for old in base.getChip().getBlock().getNets():
     rerouted.append((old.getName(), spares[nearest].getName(), (dx[nearest] + dy[nearest]) / 1000))
 
 # The stubs that the placement step reserved as obstructions, and that the tie wires were routed
-# round, are drawn in their place. Each must keep the met1 spacing from every other net's met1 and
-# the mcon spacing from every other mcon.
+# round, are drawn in their place. A stub whose reservation the trial route released
+# (flow/spares_release.py) goes to the first of its points, in the placement step's order, that the
+# tie wires left clear. Each must keep the met1 spacing from every other net's met1 and the mcon
+# spacing from every other mcon.
 reserved = 0
 for obstruction in list(block.getObstructions()):
     box = obstruction.getBBox()
@@ -83,6 +85,7 @@ half_wire = tech.findLayer("met1").getWidth() // 2
 met1_spacing = tech.findLayer("met1").getSpacing()
 mcon_spacing = tech.findLayer("mcon").getSpacing()
 plan = json.load(open(f"{out}/spares.json"))
+released = json.load(open(f"{out}/route/stubs_released.json"))
 GRID = 5000
 metal = collections.defaultdict(list)
 cuts = collections.defaultdict(list)
@@ -114,24 +117,51 @@ def clash(box, table, spacing):
     return False
 
 
+def stub_shapes(stub):
+    x, y = stub[:2]
+    via = square_via if len(stub) == 2 else wire_via
+    via_boxes = boxes_of(via)
+    pad = (x + via_boxes["met1"][0], y + via_boxes["met1"][1], x + via_boxes["met1"][2], y + via_boxes["met1"][3])
+    cut = (x + via_boxes["mcon"][0], y + via_boxes["mcon"][1], x + via_boxes["mcon"][2], y + via_boxes["mcon"][3])
+    metal_boxes = [pad]
+    if len(stub) == 4:
+        metal_boxes.append((x - half_wire, min(y, stub[-1]) - half_wire, x + half_wire, max(y, stub[-1]) + half_wire))
+    return via, metal_boxes, cut
+
+
+def stub_clear(stub):
+    _, metal_boxes, cut = stub_shapes(stub)
+    return not clash(cut, cuts, mcon_spacing) and not any(clash(box, metal, met1_spacing) for box in metal_boxes)
+
+
 redrawn = 0
+moved = []
 for cluster in plan["clusters"]:
     for entry in cluster["cells"]:
         inst = block.findInst(entry["name"])
         for pin, stub in sorted(entry.get("stubs", {}).items()):
-            x, y = stub[:2]
-            via = square_via if len(stub) == 2 else wire_via
-            boxes_of_via = boxes_of(via)
             iterm = inst.findITerm(pin)
             net = iterm.getNet()
             if net is None or net.getWire() is not None:
                 raise SystemExit(f"SPARES REROUTED: {entry['name']}/{pin} has no stub net, or its net kept a wire")
-            pad = (x + boxes_of_via["met1"][0], y + boxes_of_via["met1"][1], x + boxes_of_via["met1"][2], y + boxes_of_via["met1"][3])
-            cut = (x + boxes_of_via["mcon"][0], y + boxes_of_via["mcon"][1], x + boxes_of_via["mcon"][2], y + boxes_of_via["mcon"][3])
-            wire = (x - half_wire, min(y, stub[-1]) - half_wire, x + half_wire, max(y, stub[-1]) + half_wire)
-            if clash(pad, metal, met1_spacing) or clash(cut, cuts, mcon_spacing) or \
-                    (len(stub) == 4 and clash(wire, metal, met1_spacing)):
+            if pin in released.get(entry["name"], []):
+                options = [option for option in entry["stub_options"][pin] if stub_clear(option)]
+                if not options:
+                    raise SystemExit(f"SPARES REROUTED: the route left none of the points of the released stub {entry['name']}/{pin} clear")
+                stub = options[0]
+                moved.append(f"{entry['name']}/{pin}")
+            elif not stub_clear(stub):
                 raise SystemExit(f"SPARES REROUTED: the route left no room for the stub of {entry['name']}/{pin}")
+            x, y = stub[:2]
+            via, metal_boxes, cut = stub_shapes(stub)
+            for box in metal_boxes:
+                for gx in range(box[0] // GRID, box[2] // GRID + 1):
+                    for gy in range(box[1] // GRID, box[3] // GRID + 1):
+                        metal[(gx, gy)].append(box)
+            for gx in range(cut[0] // GRID, cut[2] // GRID + 1):
+                for gy in range(cut[1] // GRID, cut[3] // GRID + 1):
+                    cuts[(gx, gy)].append(cut)
+            entry["stubs"][pin] = stub
             net.setDoNotTouch(False)
             encoder = odb.dbWireEncoder()
             encoder.begin(odb.dbWire_create(net))
@@ -144,7 +174,10 @@ for cluster in plan["clusters"]:
             encoder.end()
             net.setDoNotTouch(True)
             redrawn += 1
-print(f"SPARES REROUTED: {redrawn} output stubs drawn after the route")
+print(f"SPARES REROUTED: {redrawn} output stubs drawn after the route, {len(moved)} of them released by the "
+      f"trial route and drawn at another point: {' '.join(moved)}")
+with open(f"{out}/spares_drawn.json", "w") as handle:
+    json.dump(plan, handle, indent=1)
 if base.getChip().getBlock().getObstructions():
     raise SystemExit("SPARES REROUTED: release 1.2's database has obstructions of its own, which this step does not tell apart")
 
