@@ -14,7 +14,9 @@ repo = pathlib.Path(__file__).resolve().parent.parent
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--rtl-root", default=str(repo), help="folder that holds the design's rtl/ files")
 parser.add_argument("--out", default=str(repo / "build" / "xcheck"))
-parser.add_argument("--timeout", type=int, default=170, help="seconds allowed for the simulation")
+# Under make signoff and CI the run shares the machine with the flows; beside two of them the
+# simulation of release 1.2's RTL took over 170 s, so the limit is set well above that.
+parser.add_argument("--timeout", type=int, default=420, help="seconds allowed for the simulation")
 args = parser.parse_args()
 
 rtl_root = pathlib.Path(args.rtl_root).resolve()
