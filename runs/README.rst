@@ -281,6 +281,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 6 router violations left; DRC not run
      - 1,800 spare cells added (16,440.8 um2), 0 moved or resized
+   * - :doc:`pair-01 <pair-01/record>`
+     - 8d765e0 to the commit of its record
+     - the pair mend: release 1.1 rebuilt to the bit; the 90 MHz grade laid out again to GDS; the release 1.2 ECO routed but stopped by its slack check (final.odb written, no GDS)
+     - grade +0.026 (flow, final); ECO -0.736 (flow, final)
+     - 0
+     - grade +0.018 (flow); ECO +0.036
+     - 0
+     - 0 router violations in both
+     - grade 74,171 synthesized; ECO 153 cells added
 
 .. toctree::
    :hidden:
@@ -316,3 +325,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    grade-14/record
    spares-01/record
    spares-02/plan
+   pair-01/record
