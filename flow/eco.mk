@@ -42,8 +42,8 @@ endef
 $(eval $(call eco_stamp,synth,flow/synth.tcl flow/settings.tcl $(ECO_RTL)))
 $(ECO_STAMPS)/synth.sha: $(ECO_SRC)/stamp.sha
 $(eval $(call eco_stamp,edit,flow/eco_netlist.py flow/open_corners.tcl flow/checks.tcl $(OPENROAD_LATE)))
-$(eval $(call eco_stamp,route,flow/functional_eco_route.tcl flow/eco_route.tcl flow/eco_antenna.tcl \
-  flow/eco_macro_pins.tcl $(OPENROAD_LATE)))
+$(eval $(call eco_stamp,route,flow/functional_eco_route.tcl flow/eco_repair.py flow/extract.tcl \
+  flow/eco_route.tcl flow/eco_antenna.tcl flow/eco_macro_pins.tcl $(OPENROAD_LATE)))
 $(eval $(call eco_stamp,final,flow/final.tcl $(OPENROAD_LATE)))
 
 .PHONY: eco-synth eco-edit eco-route eco-final eco-gds eco-signoff
@@ -76,10 +76,10 @@ $(ECO_OUT)/1_edit.odb: $(ECO_STAMPS)/edit.sha $(FLOW_OUT)/final.odb $(ECO_SYNTH)
 	  openroad -python -exit flow/eco_netlist.py,eco_2_edit)
 
 $(ECO_OUT)/9_eco.odb: $(ECO_STAMPS)/route.sha $(ECO_OUT)/1_edit.odb
-	$(call run_stage,FLOW_OUT=$(ECO_OUT) ECO_EDIT_CHECKPOINT=1_edit tclsh flow/functional_eco_route.tcl,eco_3_route)
+	$(call run_stage,FLOW_OUT=$(ECO_OUT) ECO_EDIT_CHECKPOINT=1_edit ECO_REPAIR=1 tclsh flow/functional_eco_route.tcl,eco_3_route)
 
-# Filler, the final database, and timing on extracted wires. The edit adds no repair of its own, so a
-# setup or hold miss at either corner stops here.
+# Filler, the final database, and timing on extracted wires. A setup or hold miss at either corner that
+# the route stage's repair of the new cells leaves stops here.
 $(ECO_OUT)/final.odb: $(ECO_STAMPS)/final.sha $(ECO_OUT)/9_eco.odb
 	$(call run_stage,FLOW_OUT=$(ECO_OUT) openroad -no_init -exit flow/final.tcl,eco_4_final)
 	python3 scripts/eco_slack.py $(FLOW_OUT)/logs/eco_4_final.log

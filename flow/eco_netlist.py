@@ -527,39 +527,44 @@ for name, (pin, clock) in clock_pins.items():
     clock_choice[name] = best[1].getName()
     print(f"ECO: {name} clocked from leaf {best[1].getName()}, driver {best[0] / block.getDefUnits():.1f} um away")
 
-# Scan: the new registers go into the chain of the nearest scan register on the same leaf, between it
-# and the register that its output shifts into. Their scan enable is that register's.
-chain = sorted(added_registers, key=lambda name: centre(database_inst(name)))
-first = database_inst(chain[0])
-leaf = first.findITerm(clock_pins[chain[0]][0]).getNet()
-candidates = []
-for iterm in leaf.getITerms():
-    inst = iterm.getInst()
-    if inst.getName() in created_names or inst.findITerm("SCD") is None:
-        continue
-    output = inst.findITerm("Q").getNet()
-    following = [load for load in output.getITerms() if load.getMTerm().getName() == "SCD"]
-    if len(following) != 1:
-        continue
-    distance = math.hypot(centre(inst)[0] - centre(first)[0], centre(inst)[1] - centre(first)[1])
-    candidates.append((distance, inst.getName(), inst, following[0]))
-if not candidates:
-    raise SystemExit(f"ECO: no scan register on leaf {leaf.getName()} shifts straight into another")
-_, _, previous, following = min(candidates)
-scan_in = previous.findITerm("Q").getNet()
-following_inst = following.getInst()
-enable = following_inst.findITerm("SCE").getNet()
-following.disconnect()
-touch(scan_in)
-for name in chain:
-    inst = database_inst(name)
-    inst.findITerm("SCD").connect(scan_in)
-    inst.findITerm("SCE").connect(enable)
-    touch(enable)
-    scan_in = inst.findITerm("Q").getNet()
-following.connect(scan_in)
-touch(scan_in)
-print(f"ECO: scan order {previous.getName()} -> {' -> '.join(chain)} -> {following_inst.getName()}")
+# Scan: the chains keep one clock each, so the new registers are grouped by their clock. Each group goes
+# into the chain of the nearest scan register on its first register's leaf, between it and the register
+# that its output shifts into. Their scan enable is that register's.
+scan_orders = []
+for clock in sorted({clock for _, clock in clock_pins.values()}):
+    chain = sorted((name for name in added_registers if clock_pins[name][1] == clock),
+                   key=lambda name: centre(database_inst(name)))
+    first = database_inst(chain[0])
+    leaf = first.findITerm(clock_pins[chain[0]][0]).getNet()
+    candidates = []
+    for iterm in leaf.getITerms():
+        inst = iterm.getInst()
+        if inst.getName() in created_names or inst.findITerm("SCD") is None:
+            continue
+        output = inst.findITerm("Q").getNet()
+        following = [load for load in output.getITerms() if load.getMTerm().getName() == "SCD"]
+        if len(following) != 1:
+            continue
+        distance = math.hypot(centre(inst)[0] - centre(first)[0], centre(inst)[1] - centre(first)[1])
+        candidates.append((distance, inst.getName(), inst, following[0]))
+    if not candidates:
+        raise SystemExit(f"ECO: no scan register on leaf {leaf.getName()} shifts straight into another")
+    _, _, previous, following = min(candidates)
+    scan_in = previous.findITerm("Q").getNet()
+    following_inst = following.getInst()
+    enable = following_inst.findITerm("SCE").getNet()
+    following.disconnect()
+    touch(scan_in)
+    for name in chain:
+        inst = database_inst(name)
+        inst.findITerm("SCD").connect(scan_in)
+        inst.findITerm("SCE").connect(enable)
+        touch(enable)
+        scan_in = inst.findITerm("Q").getNet()
+    following.connect(scan_in)
+    touch(scan_in)
+    scan_orders.append([previous.getName(), *chain, following_inst.getName()])
+    print(f"ECO: scan order on {clock}: {' -> '.join(scan_orders[-1])}")
 
 # Every net whose pins changed loses its wire and is routed again.
 for net in touched_nets.values():
@@ -574,7 +579,7 @@ plan = {
     "created_cells": [inst.getName() for inst in created_cells],
     "added_registers": added_registers,
     "clock_leaves": clock_choice,
-    "scan": [previous.getName(), *chain, following_inst.getName()],
+    "scan": scan_orders,
     "changed_inputs": [[name, pin] for name, pin, _ in changed],
     "touched_nets": sorted(touched_nets),
     "created_nets": [net.getName() for net in created_nets],

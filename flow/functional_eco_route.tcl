@@ -27,9 +27,19 @@ proc route_edit {route_in route_out} {
 
 file copy -force $out/$edit.odb $out/2_route_in.odb
 route_edit 2_route_in 2_routed
+set current 2_routed
+
+# Repair of the new cells on the extracted route (flow/eco_repair.py), where the stage asks for it.
+# The spares' tie nets need none.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
+  set ::env(ECO_REPAIR_IN) 2_routed
+  set ::env(ECO_REPAIR_OUT) 2_repaired
+  exec openroad -python -exit flow/eco_repair.py >@ stdout 2>@ stderr
+  route_edit 2_repaired 2_rerouted
+  set current 2_rerouted
+}
 
 # Antenna rounds, as in the base's repair stage (flow/eco_antenna.tcl)
-set current 2_routed
 for {set round 1} {$round <= 3} {incr round} {
   set ::env(ANTENNA_IN) $current
   set ::env(ANTENNA_OUT) 3_antenna_unrouted
