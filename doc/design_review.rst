@@ -223,7 +223,8 @@ to ``make signoff``, so route-09 gives no result for them.
        STATUS.
      - fixed in the RTL (``eco/rtl_pair_realign.patch``). In run pair-01 ``test=resets`` and
        ``test=stop_fec`` fail on the RTL without the mend and pass with it, at the clocks of both
-       grades
+       grades. In run pair-02 both releases with the mend (the release 1.2 ECO and the 90 MHz
+       grade) passed sign-off, whose bench and gate-level runs include both tests
 
 
 One request was not adopted. Two reviewers asked to lower the cell ceiling of 76,000. The limit

@@ -290,6 +290,15 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 router violations in both
      - grade 74,171 synthesized; ECO 153 cells added
+   * - :doc:`pair-02 <pair-02/record>`
+     - 2d42540 to the commit of its record
+     - the ECO's repair of its new cells: release 1.2 with the pair mend routed, and the ECO and the 90 MHz grade (pair-01's database) signed off
+     - ECO +0.208, grade +0.026 (sign-off)
+     - 0
+     - ECO +0.036, grade +0.018 (sign-off)
+     - 0
+     - 0 in both (sign-off)
+     - ECO 73 cells and 37 diodes added; grade 74,163 (sign-off's count)
 
 .. toctree::
    :hidden:
@@ -326,3 +335,4 @@ figures of the last whole sign-off run, written by ``signoff run --record``.
    spares-01/record
    spares-02/plan
    pair-01/record
+   pair-02/record
