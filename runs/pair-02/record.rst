@@ -243,6 +243,15 @@ scan flush          PASS, 18 chains, 8,653 flops, 663 shifts                    
 ``make xcheck`` and ``make rtl-pairing`` on the patched RTL passed (17,414 output samples checked,
 0 unknown, 190 s with its build; 226 of 226 points proved), and each failed on its planted fault.
 
+CI
+--
+
+``.ci/run`` in a clean clone of 6665e82, with ``build/`` a link to an empty folder, an empty HOME
+and nothing else running, ended "ci: 18 passed, 0 failed in 1520 s". The grade's flow through global
+placement, the longest step, took 1,226 s of it (630 and 914 s in grade-13's two idle runs), and
+the grade's function checks beside it 572 s. Why global placement was slower this time was not
+looked into.
+
 Not run, or left open
 ---------------------
 
